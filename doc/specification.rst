@@ -1,0 +1,365 @@
+Narok-IRC specification
+=======================
+
+Narok-IRC is the interference-rejection combiner of an LTE-M PDSCH receiver.
+For each of the six resource blocks (RBs) of a narrowband it estimates the
+channel and the interference-plus-noise covariance from the pilots, averages
+the covariance over repetitions, solves for combining weights, combines the
+four antennas and writes max-log LLRs that are accumulated over the
+repetitions of a group. It is one flat block in IHP SG13G2 on a 140 MHz core
+clock, with a 144-bit fabric bus passing through on its own 100 MHz clock.
+What the ports and registers show is in the interface document (Narok-IRC
+interface); this document describes how the block produces it.
+
+Notation
+--------
+
+All arithmetic is on two's complement integers.
+
+* ``sat_n(x)`` clamps x to -2^(n-1) .. 2^(n-1)-1.
+* ``rsh(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for s > 0 and x for s = 0
+  (round half up, then an arithmetic shift).
+* ``msb(x)`` is the index of the highest set bit of x > 0, and -1 for x = 0.
+* A complex value has a real and an imaginary part of the same width. In a
+  packed word the real part is in the low half.
+
+Clocks and resets
+-----------------
+
+=============  ========  =====================================================
+Clock          Period    Drives
+=============  ========  =====================================================
+``clk_core``   7.142 ns  everything but the fabric pipe
+``clk_fab``    10 ns     the two fabric stages
+shift mode     40 ns     both clocks during scan shift
+=============  ========  =====================================================
+
+The clocks are asynchronous and no signal crosses between them.
+``rst_core_n`` goes through ``irc_reset_sync`` (two stages, bypassed by
+``test_mode``); every ``clk_core`` register resets asynchronously from its
+output. ``rst_fab_n`` is synchronous to ``clk_fab`` and used directly as a
+synchronous clear, so it is timed for setup and hold like data.
+
+Units and data flow
+-------------------
+
+=======================  =========================================================
+Module                   Job
+=======================  =========================================================
+``irc_ingest``           input skid buffer, subframe framing, RE buffer (eight
+                         macros) and its read arbitration, per (symbol, RB) table,
+                         packet parser with CRC-16, counters, response queue,
+                         events to the demapper
+``irc_config``           configuration registers and the descriptor register
+``irc_pilot``            per RB: channel estimate h and covariance R from the pilots
+``irc_average``          per RB: R_avg update in the covariance memory
+``irc_solver``           per RB: Cholesky factor, substitutions and gain under
+                         microcode, weights memory
+``irc_combine``          RB sequencing, weight loading, codeword positions, sum
+                         over antennas; holds ``LANES`` ``irc_lane`` multipliers
+``irc_demap``            LLRs, accumulation in four LLR banks, read-out, status
+                         words, output arbitration and skid buffer
+``irc_fabric_pipe``      two ``clk_fab`` register stages of the fabric bus
+=======================  =========================================================
+
+A subframe is written to the RE buffer as it arrives. When it closes complete
+the pilot unit takes it and works RB by RB. Each RB then passes from unit to
+unit through a valid/ready hand-off, so the solver works on RB b+1 while the
+lanes apply RB b. The descriptor register in ``irc_config`` is stable from a
+subframe's first RE until the next subframe's first RE, which the hold-off
+keeps back until the lanes are done; the pilot unit, averager and solver read
+it directly. The demapper, which is still busy with subframe n when n+1
+opens, gets its own copy through the event queue.
+
+Ingest
+------
+
+Input buffer and framing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``smp_ready`` is the registered "not full" flag of a two-entry skid buffer.
+Beats leave the buffer in order. An RE beat with ``first`` leaves only when
+the hold-off allows it and the event queue has room; every other beat leaves
+at once. Framing, truncation and counting follow the interface document.
+
+RE buffer
+~~~~~~~~~
+
+Each antenna has two RM_IHPSG13_1P_256x48 macros (``irc_sram_256x48``),
+holding 1,024 RE slots of 24 bits (I low, Q high). An RE of RB b goes to slot
+``k = 168*b + j``: data REs count j upward from 0 in arrival order, pilots
+count j downward from 167. Slot k lies in macro ``2a + k[9]`` of antenna a,
+word ``k[8:1]``, half ``k[0]`` (bits 23 to 0 for an even slot). A write is a
+half word under the bit mask, to the four antennas' macros at once.
+
+Both read ports (pilot unit and lanes) ask for a word index ``w = k[9:1]``
+(9 bits) and get the 48-bit word of every antenna, antenna a in bits
+48a+47 to 48a of ``rd_data``. Protocol: the requester holds ``rd_req`` and
+``rd_addr``; in a cycle where ``rd_gnt`` is high the request is taken;
+``rd_valid`` is high exactly two cycles later with the data. The lanes win
+over the pilot unit. Writes happen only while both readers are idle, because
+the hold-off keeps the next subframe out until the lanes are done and the
+pilot unit only starts on a closed subframe.
+
+Per (symbol, RB) table
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each symbol s and RB b the ingest keeps ``count`` (data REs of (s, b), 4
+bits) and ``start`` (the codeword position of the first data RE of (s, b),
+10 bits), cleared at a subframe's first RE. It answers ``cnt_count`` and
+``cnt_start`` for ``cnt_symbol`` and ``cnt_rb`` in the same cycle
+(combinational read of registers).
+
+Subframe hand-off
+~~~~~~~~~~~~~~~~~
+
+When a subframe closes complete the ingest raises ``sf_valid`` with
+``sf_pilots`` (RB b's pilot count in bits 5b+4 to 5b), ``sf_data_res`` (RB
+b's data-RE count in bits 8b+7 to 8b) and ``sf_data_total``, until the pilot
+unit takes it with ``sf_ready``. These stay stable until the next subframe's
+first RE leaves the input buffer. ``lanes_sf_done`` is a one-cycle pulse from
+the lanes when they have read the last data RE of the subframe; it releases
+the hold-off.
+
+Events
+~~~~~~
+
+The event queue (four entries) carries to the demapper, in order:
+
+* ``EVT_OPEN`` with the new descriptor (``evt_desc``, with the flags ORed as
+  the interface document says) and the sequence number, when a first RE
+  leaves the input buffer;
+* ``EVT_DROP`` when the open subframe is truncated (pushed before the
+  ``EVT_OPEN`` of the beat that truncated it, in the same or an earlier
+  cycle).
+
+Packet parser
+~~~~~~~~~~~~~
+
+The parser checks a packet as the interface document says and writes the
+configuration over the register port (``reg_wr_en``, ``reg_addr``,
+``reg_wdata``; ``reg_rdata`` answers ``reg_addr`` combinationally). The
+counters at 0x08 to 0x0C are in the ingest. Responses go into a two-entry
+queue to the demapper (``rsp_valid``, ``rsp_ready``, ``rsp_data``); when it is
+full, the packet's last byte waits in the input buffer.
+
+Configuration
+-------------
+
+``irc_config`` holds MODE, REPETITION, GROUP, ALPHA, LLR_SCALE and the
+descriptor register ``desc`` (``desc_t`` in ``irc_pkg``). On ``desc_latch``
+it loads the registers into ``desc``; if ``desc_truncate`` is high in the same
+cycle, the old ``rep_first`` and ``cov_restart`` are ORed into the new ones.
+In stepping A ``desc.diag_load`` is zero and DIAG_LOAD reads zero.
+
+Pilot unit
+----------
+
+For RB b with P pilots (slots 167 down to 168-P), per antenna a:
+
+#. ``sum_a = sum over k of p_ka`` (complex).
+#. ``h_a = sat_16(rsh(sum_a * RECIP[P], 15))`` per part, with
+   ``RECIP[P] = floor(32768 / P + 0.5)`` for P = 1 to 24.
+#. ``e_ka = p_ka - h_a``.
+#. For the ten pairs (i, j) with i >= j, in the order (0,0), (1,1), (2,2),
+   (3,3), (1,0), (2,0), (3,0), (2,1), (3,1), (3,2), numbered 0 to 9:
+   ``acc_ij = sum over k of e_ki * conj(e_kj)`` (exact; 32 bits suffice), and
+   ``R_ij = sat_32(rsh(acc_ij * RECIP[P], 15))`` per part. Diagonal entries
+   have a zero imaginary part.
+
+With P = 0, h and R are zero. The unit reads the pilots twice (one pass for
+the sums, one for the residuals), with two complex multiply-accumulates a
+cycle in the second pass. Budget: 150 cycles an RB.
+
+Hand-off to the averager: ``rb_valid`` with ``rb_index``, ``rb_h`` (antenna a
+in bits 32a+31 to 32a, real low) and the ten R entries, read by the averager
+through ``r_sel`` (0 to 9) and ``r_data`` (combinational, real in bits 31 to
+0). The unit keeps them stable until ``rb_ready``, and may meanwhile work on
+the next RB into its accumulators.
+
+Averager
+--------
+
+The averaged covariance lives in one RM_IHPSG13_1P_64x64 (``irc_sram_64x64``)
+at address ``10*b + n`` for entry n of RB b, real part in bits 31 to 0.
+
+At the first RB of a subframe the averager sets ``restart = desc.cov_restart
+or not valid``; ``valid`` is cleared by reset and set after RB 5 of a
+subframe. Per entry and part, with ``alpha = desc.alpha``:
+
+* restart: ``R_avg = R``;
+* otherwise: ``R_avg = sat_32(R_avg + rsh((R - R_avg) * (256 - alpha), 8))``.
+
+Budget: 10 reads and 10 writes, 22 cycles an RB. The solver reads the same
+memory through ``cov_rd_*`` (same protocol as the RE buffer's read ports,
+averager first). The averager then passes the RB to the solver with
+``rb_valid``, ``rb_index`` and ``rb_h`` (h unchanged), held until
+``rb_ready``.
+
+Solver
+------
+
+Load stage
+~~~~~~~~~~
+
+Outside the loop, for RB b: the four diagonal entries are read, with
+``d_j = R_avg_jj.re + desc.diag_load`` (the addition is stepping B's; in
+stepping A diag_load is zero), then ``s = max(0, msb(d_0 | d_1 | d_2 | d_3)
+- 13)``. Each of the ten entries is then written to the register file as
+``(sat_16(rsh(re, s)), sat_16(rsh(im, s)))``, using d_j as the real part of
+the diagonal. h_a goes in unchanged. The register file also receives the
+constants 1.5 and -0.5. The register allocation is the program's (see
+``model/solver_program.py``).
+
+Register file and operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file has 32 entries of one complex 16-bit value, read as Q2.13.
+One instruction issues a cycle. Its result is written two cycles after issue
+and can be read by an instruction issued two cycles after it; the program
+never reads a register in the cycle after the instruction that writes it
+(the assembler inserts NOPs).
+
+=======  ===============================================================
+Op       Result written to ``rf[d]``
+=======  ===============================================================
+NOP      none
+MAC      per part ``sat_16(rsh(c * 2^13 + sign * (a * B), 13))``, where
+         ``B = rf[b]`` or ``conj(rf[b])`` (``cj``), ``sign`` is -1 when
+         ``neg``, and ``c = rf[c]`` or 0 when ``acc`` is clear
+RSQ      ``(seed(rf[a].re), 0)``
+END      none; the program ends
+=======  ===============================================================
+
+The complex product is ``(ar*Br - ai*Bi, ar*Bi + ai*Br)`` at full precision,
+added with the accumulator and the rounding constant in one sum before the
+shift.
+
+``seed(x)``: for x <= 0 the result is 32767. Otherwise ``z`` is the number of
+leading zeros of x as a 15-bit value, ``e = z - (z mod 2)``, ``n = x * 2^e``
+(so 8192 <= n < 32768), ``i = floor(n / 512)`` (16 to 63) and the result is
+``sat_16(T[i] * 2^(e/2))`` with ``T[i] = floor(8192 * sqrt(8192 / ((i +
+0.5) * 512)) + 0.5)``. The microcode refines it with one Newton step
+``y = y * (1.5 - 0.5 * d * y * y)``.
+
+Program
+~~~~~~~
+
+Per RB: Cholesky ``R = L L^H`` with ``inv_j = 1 / sqrt(d_j)``, where
+``d_j = R_jj - sum_{k<j} l_jk conj(l_jk)`` and ``l_ij = (R_ij - sum_{k<j}
+l_ik conj(l_jk)) * inv_j``; forward substitution ``z_i = (h_i - sum_{k<i} l_ik
+z_k) * inv_i``; back substitution ``w_i = (z_i - sum_{k>i} conj(l_ki) w_k) *
+inv_i``; gain ``g = sum_i w_i conj(h_i)``. The instruction sequence, its
+registers and its NOPs are fixed by ``model/solver_program.py``, which writes
+the ROM package ``rtl/irc_solver_rom_pkg.sv``. Budget: 220 cycles an RB with
+load and store.
+
+Store and hand-off
+~~~~~~~~~~~~~~~~~~
+
+The weights memory (``irc_sram_64x64``) holds per RB b: word ``8b`` = w_0 in
+bits 31 to 0 and w_1 in bits 63 to 32, word ``8b+1`` = w_2 and w_3, word
+``8b+2`` = ``g.re`` in bits 15 to 0 and s in bits 20 to 16 (other bits zero).
+Each weight is packed real low. The solver then raises ``rb_valid`` with
+``rb_index`` until the lanes take it (``rb_ready``). The lanes read the
+weights through ``wgt_rd_*`` (same protocol, solver writes first). The
+solver may start the next RB at once.
+
+The loop
+~~~~~~~~
+
+The MAC path from the register file through operand select, the complex
+multiply with accumulator and rounding in one carry-save tree, the final
+adder, saturation and the write decode back to the register file has
+exactly two register stages. This schedule is the reference model's and
+cannot gain a stage; it is closed by restructuring within the stages and by
+placement (see the plan's solver loop section).
+
+Lanes and combining
+-------------------
+
+``irc_combine`` takes RBs from the solver in order 0 to 5. For RB b it reads
+the three weight words, then walks the data slots j = 0 to n_b - 1 (n_b from
+``sf_data_res``), reading the RE buffer a word (two slots) at a time. For each
+data RE it forms
+
+``z = sum over a of conj(w_a) * y_a``, that is
+``z.re = sum (w.re*y.re + w.im*y.im)``, ``z.im = sum (w.re*y.im - w.im*y.re)``
+
+at full precision (32 bits), and the codeword position from the table: the
+slots of RB b are ordered by symbol, so slot j lies in the first symbol s
+whose running sum of ``count(s, b)`` exceeds j, and its position is
+``start(s, b)`` plus its rank within (s, b). ``LANES`` lanes each do one
+complex product a cycle, so an RE takes ``ceil(4 / LANES)`` cycles.
+
+After the last data RE of RB 5 the unit pulses ``lanes_sf_done`` and sends an
+end marker (``out_end``). Each RE goes out as ``out_re``, ``out_im``,
+``out_pos``, ``out_gain`` (g.re) and ``out_exp`` (s) under
+``out_valid``/``out_ready``; the unit stalls when ``out_ready`` is low.
+
+Demapper
+--------
+
+LLRs
+~~~~
+
+With ``x = out_re``, ``y = out_im``, gain g and exponent s of the RE's RB:
+
+* QPSK: ``l0 = x``, ``l1 = y``;
+* 16QAM: ``l0 = x``, ``l1 = y``, ``l2 = T - |x|``, ``l3 = T - |y|``, with
+  ``T = g * 5181`` (2 / sqrt(10) in Q13);
+* ``LLR_k = sat_8(rsh(l_k * desc.llr_scale, 18 + s))``.
+
+Accumulation
+~~~~~~~~~~~~
+
+Four RM_IHPSG13_1P_256x32 banks (``irc_sram_256x32``) hold one word a
+codeword position p: bank ``p mod 4``, address ``p / 4``, LLR k in byte k.
+A write-only position stores the LLRs; an added one stores
+``sat_8(old_k + LLR_k)`` per byte. Each RE is a read and, two cycles later,
+a write of its bank; when the next RE's read would meet a write on the same
+bank, the accumulation stalls a cycle.
+
+Groups, read-out and status words follow the interface document. The
+demapper processes events in order: an ``EVT_OPEN`` may start an early
+read-out at once, then the demapper waits for either the subframe's REs and
+end marker or an ``EVT_DROP``. After the end marker it emits the status
+word, after a read-out if the subframe is last. Read-out reads position 0 to
+hw-1 in order, one word a cycle while the output skid buffer has room.
+
+Output
+~~~~~~
+
+A two-entry skid buffer drives ``llr_valid``, ``llr_data`` and ``llr_tag``
+from registers; ``llr_ready`` only loads it. When a response and an
+LLR or status word are both waiting, the response goes first.
+
+Clock gating
+------------
+
+``irc_clock_gate`` wraps sg13g2_slgcp_1, with ``scan_en`` on its test
+enable. The pilot unit, averager, solver, lanes and the demapper's
+accumulation and read-out logic each have a gate that is open while the unit
+has work: its input hand-off is valid, it is busy, or its output hand-off is
+not empty. The input skid buffer, framing, parser, configuration registers,
+response queue, event queue, output skid buffer and reset synchronizer are on
+ungated clocks, because they answer the ports at any time.
+
+Throughput
+----------
+
+=======================================  ==========================
+Step (per RB unless noted)               Cycles
+=======================================  ==========================
+pilot unit, 24 pilots                    150
+averager                                 22
+solver with load and store               220 or less
+lanes, 120 data REs, LANES = 4           120
+whole subframe, LANES = 4                150 + 22 + 6 x 220 + 120 + 40 = 1,652
+read-out, 720 words with stalls          810
+last repetition                          about 2,460
+=======================================  ==========================
+
+The target is 2,800 cycles from the handshake of a subframe's last RE to the
+handshake of its status word. The read-out starts only after the
+accumulation pass, so it never overtakes it.
