@@ -363,3 +363,38 @@ last repetition                          about 2,460
 The target is 2,800 cycles from the handshake of a subframe's last RE to the
 handshake of its status word. The read-out starts only after the
 accumulation pass, so it never overtakes it.
+
+Timing budgets
+--------------
+
+The targets hold at the slow corner (1.08 V, 125 C) with 5% derate on cells
+and nets, 3% setup uncertainty (0.214 ns on ``clk_core``, 0.3 ns on
+``clk_fab``) and 50 ps hold uncertainty, and hold also at the fast corner.
+Port delays count from the mean clock arrival at the registers. The table
+gives what is left inside the block for each boundary, before the flop's
+clock-to-output (about 0.5 ns for a scan flop) and setup (0.35 to 0.5 ns).
+
+===========================  ==========  ======  ============================================
+Path                         External    Left    Consequence
+===========================  ==========  ======  ============================================
+``smp_*`` in                 2.9 ns      4.0 ns  into the skid buffer near the west pins
+``smp_ready`` out            2.9 ns      4.0 ns  from a register near the west pins
+``llr_*`` out                3.2 ns      3.7 ns  from the output skid buffer near the east pins
+``llr_ready`` in             3.6 ns      3.3 ns  loads only the output skid buffer
+``fab_in_data`` in           5.0 ns      4.7 ns  into stage 1 in the north band
+``fab_out_data`` out         5.5 ns      4.2 ns  from stage 2 in the south band
+SRAM read to register        5.15-5.4    1.3 ns  SRAM clocks about 0.4 ns early, register at
+                             ns                  the macro pins with no logic in front
+===========================  ==========  ======  ============================================
+
+Solver loop
+~~~~~~~~~~~
+
+A stage has 7.142 - 0.214 - 0.5 - 0.45 = 5.98 ns after uncertainty,
+clock-to-output and setup of scan flops, or 5.7 ns of logic and wire after
+the 5% derate, and the loop 11.4 ns. Its logic (operand select, two 16 x 16
+products with the accumulator and rounding in one carry-save tree, the
+carry-propagate adder, saturation and the write fan-out to 32 entries) is
+about 9.5 to 11.5 ns, so each stage aims at 5.25 ns and the split between
+the stages is set by hand. The loop's slack before and after each
+restructuring is recorded in the runs.
