@@ -78,9 +78,10 @@ Subframe framing
   subframe is dropped: nothing of it is processed, the dropped-subframe
   counter counts it, and a status word with the dropped flag reports it.
   The beat with ``first`` that truncated it opens the next subframe at once.
-* After a truncation by a count, the rest of that subframe's RE beats are
-  accepted and discarded. An RE beat without ``first`` while no subframe is
-  open is accepted and discarded, and counted as a stray beat.
+* After a truncation by a count, the rest of that subframe's RE beats, up
+  to its ``last`` or the next ``first``, are accepted and discarded without
+  being counted. Any other RE beat without ``first`` while no subframe is
+  open is accepted, discarded and counted as a stray beat.
 * Hold-off: the first RE of subframe n+1 waits in the two-entry input
   buffer until the combining lanes have read the last data RE of subframe n,
   the last complete subframe, because the RE buffer holds one subframe.
@@ -125,8 +126,8 @@ bit 4                P (poll)
 * A read always returns a response.
 * A packet with a bad frame check is dropped and counted in ``CRC_ERRORS``.
 * A packet of the wrong length for its format, an unnumbered packet, or a
-  packet that starts without ``first`` (a packet byte with no packet open)
-  is dropped and counted in ``BAD_PACKETS``. A ``first`` byte while a packet
+  run of packet bytes that starts without ``first`` (counted once, and
+  discarded up to its ``last``) is dropped and counted in ``BAD_PACKETS``. A ``first`` byte while a packet
   is open drops the open packet (counted) and starts a new one. Packets over
   8 bytes are dropped at their ninth byte; the rest, up to ``last``, is
   discarded.
@@ -162,18 +163,20 @@ Addr     Name            Type  Reset    Fields
 0x0C     SUBFRAMES       RO    0x0000   subframes opened, wrapping
 =======  ==============  ====  =======  ===================================================
 
-Addresses 0x07, 0x0D to 0x0F and writes to RO registers give a response with
-the error flag; 0x07 and 0x0D to 0x0F read as zero.
+Addresses 0x07 and 0x0D to 0xFF are not present: they read as zero, writes
+are ignored, and the response has the error flag. Writes to RO registers and
+to DIAG_LOAD in stepping A are ignored and flagged as errors. A read of
+DIAG_LOAD returns zero without the error flag.
 
 Descriptor
 ~~~~~~~~~~
 
 At a subframe's first RE the block copies MODE, REPETITION, GROUP, ALPHA,
 LLR_SCALE and DIAG_LOAD into the subframe's descriptor, which stays with the
-subframe to its status word. A later write changes only later subframes. When
-the first RE truncates an open subframe, the dropped subframe's first and
-restart flags are ORed into the new descriptor, so that a dropped first
-repetition still starts its group and its covariance average.
+subframe to its status word. A later write changes only later subframes. The first and restart flags of a
+dropped subframe, however it was truncated, are ORed into the descriptor of
+the next subframe to open, so that a dropped first repetition still starts
+its group and its covariance average.
 
 Output words
 ------------
@@ -206,7 +209,8 @@ Status word:
 =======  ==========================================================
 Bits     Field
 =======  ==========================================================
-9:0      count: the subframe's data REs, or the read-out's words
+9:0      count: the subframe's data REs; the read-out's words when bit 11
+         is set; zero for a dropped subframe without a read-out
 10       dropped: the subframe was truncated
 11       read-out: LLR words of a group came just before this word
 12       early: the read-out closed a group early
@@ -236,8 +240,9 @@ scrambling and redundancy version.
 * A subframe whose descriptor has the first flag, or another group
   identifier, while a group is open, closes that group early as soon as its
   first RE is accepted: the sums are read out, then a status word with the
-  read-out and early flags, the count of words read, and the new subframe's
-  sequence number. The new subframe follows with its own status word.
+  read-out and early flags and the count of words read. Its other fields
+  (mode, first, last, group, sequence number) are the new subframe's, with
+  first set. The new subframe follows with its own status word.
 * A dropped subframe gives a status word with the dropped flag. If it
   carried the last flag and a group is open, that group is read out first,
   and the same status word also has the read-out flag.
