@@ -1,0 +1,137 @@
+// Four LLR banks, one codeword position a word, with read-modify-write.
+// An accumulated RE reads its bank and writes it two cycles later, and
+// read-out reads use the same read stage. A read that would meet that write
+// on its bank is refused with acc_stall, so a bank sees one access a cycle.
+module irc_llr_banks (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Accumulation, one RE or the end marker a cycle
+  input  logic        acc_valid,
+  input  logic        acc_end,
+  input  logic        acc_add,
+  input  logic [9:0]  acc_pos,
+  input  logic [31:0] acc_llr,
+  output logic        acc_stall,
+  output logic        end_done,
+
+  // Read-out
+  input  logic        ro_read,
+  input  logic [9:0]  ro_pos,
+  output logic        ro_valid,
+  output logic [31:0] ro_data,
+
+  output logic        busy
+);
+
+  localparam int BANKS = 4;
+
+  typedef struct packed {
+    logic        valid;
+    logic        is_end;
+    logic        readout;
+    logic        add;
+    logic [9:0]  pos;
+    logic [31:0] llr;
+  } access_t;
+
+  access_t step1;
+  access_t step2;
+
+  logic        acc_take;
+  logic        write_now;
+  logic [1:0]  read_bank;
+  logic [7:0]  read_addr;
+  logic [BANKS-1:0] read_sel;
+  logic [BANKS-1:0] write_sel;
+
+  logic [31:0] bank_dout [BANKS];
+  logic [31:0] bank_data [BANKS];
+  logic [31:0] old_word;
+  logic [31:0] new_word;
+
+  // Stall on a bank that is written this cycle
+  assign write_now = step2.valid & ~step2.is_end & ~step2.readout;
+  assign acc_stall = acc_valid & acc_add & write_now & (step2.pos[1:0] == acc_pos[1:0]);
+  assign acc_take = (acc_valid | acc_end) & ~acc_stall;
+
+  assign read_bank = ro_read ? ro_pos[1:0] : acc_pos[1:0];
+  assign read_addr = ro_read ? ro_pos[9:2] : acc_pos[9:2];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_sel[b] = (ro_read | (acc_take & acc_valid & acc_add)) & (read_bank == 2'(b));
+      write_sel[b] = write_now & (step2.pos[1:0] == 2'(b));
+    end
+  end
+
+  // Read and write stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step1 <= '0;
+      step2 <= '0;
+    end else begin
+      step1.valid <= ro_read | acc_take;
+      step1.is_end <= ~ro_read & acc_end;
+      step1.readout <= ro_read;
+      step1.add <= acc_add;
+      step1.pos <= ro_read ? ro_pos : acc_pos;
+      step1.llr <= acc_llr;
+      step2 <= step1;
+    end
+  end
+
+  // Macro outputs go straight into registers
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    irc_sram_256x32 u_bank (
+      .clk(clk),
+      .scan_en(scan_en),
+      .en(read_sel[b] | write_sel[b]),
+      .we(write_sel[b]),
+      .addr(write_sel[b] ? step2.pos[9:2] : read_addr),
+      .din(new_word),
+      .bit_mask('1),
+      .dout(bank_dout[b])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_data[b] <= '0;
+      end else begin
+        bank_data[b] <= bank_dout[b];
+      end
+    end
+  end
+
+  // Saturating add per LLR
+  assign old_word = bank_data[step2.pos[1:0]];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic signed [8:0] sum;
+      sum = 9'($signed(old_word[8 * k +: 8])) + 9'($signed(step2.llr[8 * k +: 8]));
+      if (!step2.add) begin
+        new_word[8 * k +: 8] = step2.llr[8 * k +: 8];
+      end else if (sum > 9'sd127) begin
+        new_word[8 * k +: 8] = 8'h7F;
+      end else if (sum < -9'sd128) begin
+        new_word[8 * k +: 8] = 8'h80;
+      end else begin
+        new_word[8 * k +: 8] = sum[7:0];
+      end
+    end
+  end
+
+  assign end_done = step2.valid & step2.is_end;
+  assign ro_valid = step2.valid & step2.readout;
+  assign ro_data = old_word;
+  assign busy = step1.valid | step2.valid;
+
+  // One access per bank and cycle
+  for (genvar b = 0; b < BANKS; b++) begin : g_one_access
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_sel[b] && write_sel[b]))
+      else $error("LLR bank %0d read and written in one cycle", b);
+  end
+
+endmodule
