@@ -215,7 +215,7 @@ Bits     Field
 11       read-out: LLR words of a group came just before this word
 12       early: the read-out closed a group early
 13       16QAM
-14       first: the subframe started a group (effective flag)
+14       first: the subframe started a group (zero for a dropped subframe)
 15       last: the subframe's repetition flag
 23:16    group identifier
 31:24    sequence number of the subframe (SUBFRAMES at its first RE)
@@ -240,9 +240,10 @@ scrambling and redundancy version.
 * A subframe whose descriptor has the first flag, or another group
   identifier, while a group is open, closes that group early as soon as its
   first RE is accepted: the sums are read out, then a status word with the
-  read-out and early flags and the count of words read. Its other fields
-  (mode, first, last, group, sequence number) are the new subframe's, with
-  first set. The new subframe follows with its own status word.
+  read-out and early flags and the count of words read. Its mode and group
+  fields are the closed group's, first and last are zero, and its sequence
+  number is that of the subframe that closed the group. The new subframe
+  follows with its own status word.
 * A dropped subframe gives a status word with the dropped flag. If it
   carried the last flag and a group is open, that group is read out first,
   and the same status word also has the read-out flag.

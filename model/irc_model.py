@@ -413,6 +413,7 @@ class IrcModel:
         self.cov_valid = False
         self.group_open = False
         self.group_id = 0
+        self.group_mod16 = False
         self.group_members = []
         self.high_water = 0
 
@@ -618,8 +619,8 @@ class IrcModel:
         if self.group_open and (descriptor.first or descriptor.group != self.group_id):
             count = self._readout()
             self.out.append(output_word(OUT_STATUS, status_word(
-                count, False, True, True, descriptor.mod16, True, descriptor.last,
-                descriptor.group, subframe.sequence)))
+                count, False, True, True, self.group_mod16, False, False,
+                self.group_id, subframe.sequence)))
         subframe.effective_first = descriptor.first or not self.group_open
 
     def _accumulate(self, subframe, words):
@@ -628,6 +629,7 @@ class IrcModel:
             self.high_water = 0
             self.group_open = True
             self.group_id = descriptor.group
+            self.group_mod16 = descriptor.mod16
             self.group_members = []
         self.group_members.append(subframe.sequence)
         for position, values in words:
@@ -652,7 +654,7 @@ class IrcModel:
         readout = descriptor.last and self.group_open
         count = self._readout() if readout else 0
         self.out.append(output_word(OUT_STATUS, status_word(
-            count, True, readout, False, descriptor.mod16, subframe.effective_first,
+            count, True, readout, False, descriptor.mod16, False,
             descriptor.last, descriptor.group, subframe.sequence)))
 
     def _readout(self):
