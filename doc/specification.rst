@@ -203,9 +203,11 @@ Load stage
 ~~~~~~~~~~
 
 Outside the loop, for RB b: the four diagonal entries are read, with
-``d_j = R_avg_jj.re + desc.diag_load`` (the addition is stepping B's; in
-stepping A diag_load is zero), then ``s = max(0, msb(d_0 | d_1 | d_2 | d_3)
-- 13)``. Each of the ten entries is then written to the register file as
+``d_j = R_avg_jj.re + desc.diag_load`` as a 33-bit two's complement word
+(the addition is stepping B's; in stepping A diag_load is zero), then
+``s = max(0, msb(d_0 | d_1 | d_2 | d_3) - 13)`` with the OR over those 33-bit
+words. A negative diagonal cannot come from the averager, and would give
+s = 19. Each of the ten entries is then written to the register file as
 ``(sat_16(rsh(re, s)), sat_16(rsh(im, s)))``, using d_j as the real part of
 the diagonal. h_a goes in unchanged. The register file also receives the
 constants 1.5 and -0.5. The register allocation is the program's (see
@@ -239,8 +241,14 @@ shift.
 leading zeros of x as a 15-bit value, ``e = z - (z mod 2)``, ``n = x * 2^e``
 (so 8192 <= n < 32768), ``i = floor(n / 512)`` (16 to 63) and the result is
 ``sat_16(T[i] * 2^(e/2))`` with ``T[i] = floor(8192 * sqrt(8192 / ((i +
-0.5) * 512)) + 0.5)``. The microcode refines it with one Newton step
-``y = y * (1.5 - 0.5 * d * y * y)``.
+0.5) * 512)) + 0.5)``. The microcode refines it with one Newton step,
+computed as ``t = (-0.5 * d) * y``, ``t = t * y + 1.5``, ``y = t * y`` so
+that no intermediate saturates while d is at least 1/16.
+
+Because s never scales up, a covariance whose largest diagonal is below
+about 512 (with s = 0) saturates the seed and gives poor weights. Sample
+levels are set by the automatic gain control ahead of the FFT, and the
+covariance of noise at its usual level is well above that.
 
 Program
 ~~~~~~~

@@ -274,7 +274,11 @@ def solve_rb(r_entries, h, diag_load=0):
     """Weights, gain and exponent of one RB from its averaged covariance and channel."""
     program = solver_program()
     diagonal = [r_entries[j][0] + diag_load for j in range(NUM_ANT)]
-    s = max(0, msb(diagonal[0] | diagonal[1] | diagonal[2] | diagonal[3]) - 13)
+    # the OR is taken over 33-bit two's complement words, as the load stage holds them
+    bits = 0
+    for value in diagonal:
+        bits |= value & ((1 << 33) - 1)
+    s = max(0, msb(bits) - 13)
 
     registers = [(0, 0)] * 32
     defined = set()
