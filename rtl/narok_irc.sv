@@ -2,7 +2,7 @@
 module narok_irc
   import irc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // Clocks and resets
   input  logic          clk_core,
