@@ -1,0 +1,41 @@
+# Floorplan targets, shared by the outline, the layout hooks and the floorplan check
+
+# Outline
+set plan(utilization) 0.52
+set plan(aspect) 1.5
+set plan(core_margin_x) 10.08
+set plan(core_margin_y) 11.34
+
+# RE column, four antenna pairs from the top
+set plan(ingest_width) 130.0
+set plan(re_channel) 70.0
+set plan(re_pair_gap) 10.0
+
+# Middle, corridor and east
+set plan(middle_x) 740.0
+set plan(corridor_width) 100.0
+set plan(corridor_gap) 10.0
+set plan(band_depth) 250.0
+set plan(band_fill_limit) 0.70
+set plan(llr_channel) 70.0
+
+# Solver region at the density of its sizing
+set plan(solver_density) 0.80
+
+# Keep-out around every macro
+set plan(keepout) 4.0
+
+# Scan
+set plan(core_chains) 8
+set plan(fab_chains) 1
+set plan(scan_twin) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Macro masters by job
+set plan(re_master) RM_IHPSG13_1P_256x48_c2_bm_bist
+set plan(matrix_master) RM_IHPSG13_1P_64x64_c2_bm_bist
+set plan(llr_master) RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -1,0 +1,12 @@
+#!/bin/bash
+# Floorplan and scan check of a placed DEF, against the synthesized netlist
+set -eo pipefail
+def=$(realpath "$1")
+netlist=$(realpath -m "${2:-$(dirname "$0")/../build/synth/narok_irc.synth.v}")
+cd "$(dirname "$0")/.."
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lef
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+export LAYOUT_DEF=$def
+export SYNTH_NETLIST=$netlist
+export LAYOUT_LEFS="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
