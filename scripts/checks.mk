@@ -1,0 +1,32 @@
+# The project's own sign-off scripts, for what the sign-off command does not check
+
+BUILD ?= build
+DESIGN ?= narok_irc
+SDC ?= constraints/narok_irc.sdc
+CHECKS_DIR := $(BUILD)/checks
+FINAL := $(BUILD)/final/$(DESIGN)
+# Sign-off's own extraction, one file a corner, where a run has left it; else the flow's
+SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/CORNER.spef
+FLOW_SPEF := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
+FINAL_SPEF ?= $(if $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef),$(SIGNOFF_SPEF),$(FLOW_SPEF))
+
+.PHONY: checks check-scan check-four-state check-tm2 check-clock-slew check-targets
+
+checks: check-scan check-four-state check-tm2 check-clock-slew check-targets
+
+check-scan:
+	bash scripts/scan_shift_sim.sh $(FINAL).v $(CHECKS_DIR)/scan_shift
+
+check-four-state:
+	bash scripts/four_state_sim.sh "" $(CHECKS_DIR)/four_state_rtl
+	bash scripts/four_state_sim.sh $(FINAL).v $(CHECKS_DIR)/four_state_final
+
+check-tm2:
+	python3 scripts/check_tm2.py $(FINAL).gds
+
+check-clock-slew:
+	LAYOUT_DEF=$(FINAL).def LAYOUT_SPEF=$(FINAL_SPEF) SDC=$(SDC) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_slew.tcl
+
+check-targets:
+	python3 scripts/check_targets.py $(FINAL).gds $(FINAL).def --limits signoff/$(DESIGN).limits.toml
