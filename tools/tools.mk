@@ -1,0 +1,40 @@
+# Commands and options of the team's tools, included by the Makefile
+
+THREADS ?= 4
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+
+# Versions, part of every stage's content stamp
+TOOL_VERSIONS = { gatesyn --version; laypnr --version; eqcheck --version | head -1; }
+
+# Synthesis: gatesyn
+# $(call synthesize,FOLDER) writes FOLDER/narok_irc.synth.v and FOLDER/stages.
+synthesize = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) \
+  RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+
+# $(call count_units,FOLDER) builds once more with every module kept and prints cells and area by unit.
+count_units = SYNTH_BY_UNIT=1 $(synthesize) && python3 -B tools/unit_counts.py $(1)/cell_usage.rpt $(DESIGN) | tee $(1)/units.txt
+
+# Layout: OpenROAD-flow-scripts on laypnr
+LAYOUT_EXE := /usr/local/bin/laypnr
+ORFS_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE)
+layout_script = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# $(call export_layout,ODB,DEF,NETLIST) writes a database as DEF and Verilog for the open tools.
+export_layout = LAYOUT_ODB=$(abspath $(1)) LAYOUT_DEF=$(abspath $(2)) LAYOUT_NETLIST=$(abspath $(3)) \
+  $(layout_script) tools/export_layout.tcl > $(basename $(2)).export.log 2>&1 \
+  || { tail -20 $(basename $(2)).export.log; exit 1; }
+
+# $(call write_views,ODB,SPEF,CORNER,FOLDER) writes the timing view of one corner and the LEF abstract.
+write_views = VIEW_ODB=$(abspath $(1)) VIEW_SPEF=$(abspath $(2)) VIEW_CORNER=$(3) VIEW_DIR=$(abspath $(4)) \
+  VIEW_SDC=$(abspath $(SDC)) VIEW_DESIGN=$(DESIGN) \
+  $(layout_script) tools/views.tcl > $(4)/views_$(3).log 2>&1 \
+  || { tail -20 $(4)/views_$(3).log; exit 1; }
+
+# Equivalence: eqcheck, on a netlist against the RTL
+# $(call prove,FOLDER,NETLIST,STAGES) exits 0 only on a proof.
+prove = EQ_THREADS=$(THREADS) EQ_DESIGN=$(DESIGN) EQ_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" \
+  tools/eqcheck.sh $(1) $(2) $(3)
