@@ -1,0 +1,217 @@
+# Narok-IRC: synthesis, layout, hand-off views, sign-off and CI
+
+DESIGN := narok_irc
+BUILD ?= build
+FLOW_CONFIG ?= flow/config.mk
+SDC := constraints/narok_irc.sdc
+CONFIG := signoff/narok_irc.toml
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include scripts/checks.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+.PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views signoff ci bench unit model clean FORCE
+
+all: gds views
+
+# Content stamps
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when they change,
+# so a stage reruns on new content, never on a new date alone.
+STAMPS := $(BUILD)/stamps
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_INPUTS = $(sort $(FLOW_CONFIG) $(shell find $(dir $(FLOW_CONFIG)) -maxdepth 1 -type f)) $(SDC) tools/tools.mk
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR))
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# Cells and area by unit, from a build that keeps the modules apart; the layout never reads it
+synth-units: $(STAMPS)/synth.sha256
+	rm -rf $(BUILD)/synth_units
+	mkdir -p $(BUILD)/synth_units
+	$(call count_units,$(BUILD)/synth_units)
+
+# Solver loop and covariance load stage at the slow corner, from the netlist with scan flops mapped
+# and from the first placement
+loop-slack: $(SYNTH_NETLIST) $(BUILD)/placed/$(DESIGN).def
+	mkdir -p $(BUILD)/loop
+	sed 's/\bsg13g2_dfrbpq_1\b/sg13g2_sdfrbpq_1/' $(SYNTH_NETLIST) > $(BUILD)/loop/scan_mapped.v
+	@status=0; \
+	PROJECT_ROOT=$(CURDIR) NETLIST=$(BUILD)/loop/scan_mapped.v openroad -no_init -no_splash -exit scripts/solver_slack.tcl > $(BUILD)/loop/synthesized.log || status=1; \
+	PROJECT_ROOT=$(CURDIR) LAYOUT_DEF=$(BUILD)/placed/$(DESIGN).def openroad -no_init -no_splash -exit scripts/solver_slack.tcl > $(BUILD)/loop/placed.log || status=1; \
+	echo "synthesized, scan flops mapped, no wires:"; grep -E "slack.*ns|FAIL" $(BUILD)/loop/synthesized.log; \
+	echo "after global placement:"; grep -E "slack.*ns|FAIL" $(BUILD)/loop/placed.log; \
+	exit $$status
+
+# Layout
+# OpenROAD-flow-scripts runs each stage on the synthesized netlist. Its own stage targets are
+# called by their do- names, so that the stamps here decide what reruns.
+ORFS_WORK := $(abspath $(BUILD))/orfs
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
+  DESIGN_NICKNAME=$(DESIGN) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SDC)) $(ORFS_TOOL_VARS)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+gplace: $(BUILD)/placed/$(DESIGN).def
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(LAYOUT_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+$(STAMPS)/gplace.sha256: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(LAYOUT_INPUTS))
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/gplace.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BUILD)/placed/$(DESIGN).def: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(@D)
+	$(call export_layout,$<,$@,$(BUILD)/placed/$(DESIGN).v)
+
+$(STAMPS)/place.sha256: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(LAYOUT_INPUTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(LAYOUT_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(ORFS) do-cts
+
+$(STAMPS)/route.sha256: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(LAYOUT_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
+	$(ORFS) do-route
+
+$(STAMPS)/gds.sha256: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(LAYOUT_INPUTS))
+
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.sha256
+	$(ORFS) do-finish do-gds
+	mkdir -p $(@D)
+	$(call export_layout,$(RESULTS)/6_final.odb,$(BUILD)/final/$(DESIGN).def,$(BUILD)/final/$(DESIGN).v)
+	cp $(RESULTS)/6_final.gds $@
+
+# Hand-off views
+# LEF, Liberty at each corner, netlist, SPEF and SDC, from the final database
+VIEWS := $(BUILD)/views
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+views: $(VIEWS)/$(DESIGN).lef
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(DESIGN).v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(SDC) $(VIEWS)/$(DESIGN).sdc
+	for corner in $(CORNERS); do \
+	  $(call write_views,$(RESULTS)/6_final.odb,$(VIEWS)/$(DESIGN).spef,$$corner,$(VIEWS)); \
+	done
+	test -s $@
+
+# Sign-off
+# The whole run and the project's own checks; failures here are the next work, not CI's.
+signoff: gds views
+	@status=0; \
+	signoff run $(CONFIG) -D out=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	bash scripts/check_floorplan.sh $(BUILD)/final/$(DESIGN).def $(SYNTH_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Tests
+bench:
+	bash tests/bench.sh
+
+unit:
+	@passed=0; failed=0; \
+	for test in tests/unit/*.sh; do \
+	  echo "== $$test"; \
+	  if bash $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $$test"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The committed ROM package must be the one that the solver program writes.
+model:
+	python3 -B -c 'import pathlib, sys; sys.path.insert(0, "model"); import solver_program; \
+	  sys.exit(pathlib.Path("rtl/irc_solver_rom_pkg.sv").read_text() != solver_program.rom_package())' \
+	  || { echo "rtl/irc_solver_rom_pkg.sv differs from model/solver_program.py"; exit 1; }
+	@echo "rtl/irc_solver_rom_pkg.sv matches model/solver_program.py"
+
+# CI
+# Each step runs once; a step whose input failed is counted as failed without running.
+CI_DIR := $(BUILD)/ci
+
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  local name=$$1; shift; \
+	  echo "== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "PASS $$name"; return 0; \
+	  else failed=$$((failed + 1)); echo "FAIL $$name"; return 1; fi; \
+	}; \
+	skip() { failed=$$((failed + 1)); echo "FAIL $$1 (not run: $$2 failed)"; }; \
+	mkdir -p $(CI_DIR); \
+	step "sign-off lock, design and bench" signoff run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_bench -j $(THREADS) || true; \
+	if step "flow through global placement" $(MAKE) --no-print-directory gplace; then \
+	  step "placement checks" $(MAKE) --no-print-directory ci-placed-checks || true; \
+	  step "equivalence of the placed netlist" $(MAKE) --no-print-directory ci-equivalence || true; \
+	  step "early sign-off on the placed layout" signoff run $(CONFIG) --early $(BUILD)/placed/$(DESIGN).def --out $(CI_DIR)/signoff_early -j $(THREADS) || true; \
+	  step "floorplan and scan checks" bash scripts/check_floorplan.sh $(BUILD)/placed/$(DESIGN).def $(SYNTH_NETLIST) || true; \
+	else \
+	  for name in "placement checks" "equivalence of the placed netlist" "early sign-off on the placed layout" "floorplan and scan checks"; do skip "$$name" "the flow"; done; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-placed-checks ci-equivalence
+
+ci-placed-checks:
+	mkdir -p $(CI_DIR)
+	PLACED_DEF=$(BUILD)/placed/$(DESIGN).def openroad -no_init -no_splash -exit scripts/check_placed.tcl > $(CI_DIR)/placed_checks.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(CI_DIR)/placed_checks.log | head -20; exit 1; }
+	tail -1 $(CI_DIR)/placed_checks.log
+
+ci-equivalence:
+	$(call prove,$(CI_DIR)/equivalence,$(BUILD)/placed/$(DESIGN).v,$(SYNTH_DIR)/stages)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/loop $(BUILD)/orfs $(BUILD)/placed $(BUILD)/final $(BUILD)/views $(BUILD)/stamps $(BUILD)/ci
