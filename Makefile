@@ -190,7 +190,9 @@ ci:
 	}; \
 	skip() { failed=$$((failed + 1)); echo "FAIL $$1 (not run: $$2 failed)"; }; \
 	mkdir -p $(CI_DIR); \
-	step "sign-off lock, design and bench" signoff run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_bench -j $(THREADS) || true; \
+	step "sign-off lock, design, bench, coverage and mutants" signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS) || true; \
+	step "reference model self-test" python3 model/test_model.py || true; \
+	step "unit benches" $(MAKE) --no-print-directory unit || true; \
 	if step "flow through global placement" $(MAKE) --no-print-directory gplace; then \
 	  step "placement checks" $(MAKE) --no-print-directory ci-placed-checks || true; \
 	  step "equivalence of the placed netlist" $(MAKE) --no-print-directory ci-equivalence || true; \
