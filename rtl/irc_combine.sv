@@ -95,10 +95,7 @@ module irc_combine
   // Word buffer
   logic [191:0] word_buffer [WORDS];
   logic [1:0]   write_slot;
-  logic [1:0]   read_slot;
   logic [1:0]   buffered;
-  logic [191:0] head_word;
-  logic [95:0]  head_re;
   logic         pop_word;
 
   // Codeword position walk
@@ -122,6 +119,10 @@ module irc_combine
   logic              issue_end;
 
   // Lanes
+  logic [1:0]         lane_read_slot [LANES];
+  logic [PASS_W-1:0]  lane_pass [LANES];
+  logic [LANES-1:0]   lane_odd;
+  logic [191:0]       lane_word [LANES];
   logic signed [15:0] lane_weight_re [LANES];
   logic signed [15:0] lane_weight_im [LANES];
   logic signed [11:0] lane_sample_re [LANES];
@@ -284,26 +285,13 @@ module irc_combine
         word_buffer[i] <= '0;
       end
       write_slot <= '0;
-      read_slot <= '0;
       buffered <= '0;
     end else begin
       if (rd_valid) begin
         word_buffer[write_slot] <= rd_data;
         write_slot <= (write_slot == 2'(WORDS - 1)) ? '0 : write_slot + 2'd1;
       end
-      if (pop_word) begin
-        read_slot <= (read_slot == 2'(WORDS - 1)) ? '0 : read_slot + 2'd1;
-      end
       buffered <= buffered + 2'(rd_valid) - 2'(pop_word);
-    end
-  end
-
-  assign head_word = word_buffer[read_slot];
-
-  // Even slots sit in the low half of each antenna's word
-  always_comb begin
-    for (int a = 0; a < NUM_ANT; a++) begin
-      head_re[24 * a +: 24] = slot[0] ? head_word[48 * a + 24 +: 24] : head_word[48 * a +: 24];
     end
   end
 
@@ -380,19 +368,49 @@ module irc_combine
     end
   end
 
-  // Lane l takes antenna pass * LANES + l, or zero past the last antenna
+  // Operand selects
+  // Each lane keeps its own copy of the read slot, pass and slot parity, so
+  // that a select register drives one lane's operand muxes, not all of them.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_read_slot[l] <= '0;
+        lane_pass[l] <= '0;
+        lane_odd[l] <= 1'b0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (pop_word) begin
+          lane_read_slot[l] <= (lane_read_slot[l] == 2'(WORDS - 1)) ? '0 : lane_read_slot[l] + 2'd1;
+        end
+        if (state == IDLE) begin
+          lane_pass[l] <= '0;
+          lane_odd[l] <= 1'b0;
+        end else if (issue && last_pass) begin
+          lane_pass[l] <= '0;
+          lane_odd[l] <= ~lane_odd[l];
+        end else if (issue) begin
+          lane_pass[l] <= lane_pass[l] + PASS_W'(1);
+        end
+      end
+    end
+  end
+
+  // Lane l takes antenna pass * LANES + l, or zero past the last antenna.
+  // Even slots sit in the low half of each antenna's word.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      lane_word[l] = word_buffer[lane_read_slot[l]];
       lane_weight_re[l] = '0;
       lane_weight_im[l] = '0;
       lane_sample_re[l] = '0;
       lane_sample_im[l] = '0;
       for (int p = 0; p < PASSES; p++) begin
-        if (p * LANES + l < NUM_ANT && pass == PASS_W'(p)) begin
+        if (p * LANES + l < NUM_ANT && lane_pass[l] == PASS_W'(p)) begin
           lane_weight_re[l] = weight_re[p * LANES + l];
           lane_weight_im[l] = weight_im[p * LANES + l];
-          lane_sample_re[l] = head_re[24 * (p * LANES + l) +: 12];
-          lane_sample_im[l] = head_re[24 * (p * LANES + l) + 12 +: 12];
+          lane_sample_re[l] = lane_word[l][48 * (p * LANES + l) + 24 * lane_odd[l] +: 12];
+          lane_sample_im[l] = lane_word[l][48 * (p * LANES + l) + 24 * lane_odd[l] + 12 +: 12];
         end
       end
     end

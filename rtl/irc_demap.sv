@@ -44,7 +44,8 @@ module irc_demap
   output logic [2:0]  llr_tag
 );
 
-  localparam int QUEUE_DEPTH = 3;
+  // Four entries keep one read-out word a cycle over the banks' three cycles of latency
+  localparam int QUEUE_DEPTH = 4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -103,10 +104,10 @@ module irc_demap
   logic [31:0] ro_data;
   logic [1:0]  ro_in_flight;
   logic        ro_done;
-  logic [1:0]  last_mark;
+  logic [2:0]  last_mark;
   logic [31:0] queue_data [QUEUE_DEPTH];
   logic        queue_last [QUEUE_DEPTH];
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic        queue_pop;
@@ -327,7 +328,7 @@ module irc_demap
         ro_next <= ro_next + 10'd1;
       end
       ro_in_flight <= ro_in_flight + 2'(ro_read) - 2'(ro_valid);
-      last_mark <= {last_mark[0], ro_read & (ro_next == status_count - 10'd1)};
+      last_mark <= {last_mark[1:0], ro_read & (ro_next == status_count - 10'd1)};
     end
   end
 
@@ -343,13 +344,13 @@ module irc_demap
     end else begin
       if (ro_valid) begin
         queue_data[queue_write] <= ro_data;
-        queue_last[queue_write] <= last_mark[1];
+        queue_last[queue_write] <= last_mark[2];
         queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 2'd1;
       end
       if (queue_pop) begin
         queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 2'd1;
       end
-      queue_count <= queue_count + 2'(ro_valid) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(ro_valid) - 3'(queue_pop);
     end
   end
 

@@ -1,7 +1,9 @@
 // Four LLR banks, one codeword position a word, with read-modify-write.
-// An accumulated RE reads its bank and writes it two cycles later, and
-// read-out reads use the same read stage. A read that would meet that write
-// on its bank is refused with acc_stall, so a bank sees one access a cycle.
+// Every macro input comes from a register of its own bank, so an accumulated
+// RE reads its bank one cycle after it is taken and writes it three cycles
+// after that read. Read-out reads use the same read stage. A read that would
+// meet that write on its bank is refused with acc_stall, so a bank sees one
+// access a cycle.
 module irc_llr_banks (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,39 +40,49 @@ module irc_llr_banks (
 
   access_t step1;
   access_t step2;
+  access_t step3;
 
   logic        acc_take;
+  logic        read_go;
   logic        write_now;
   logic [1:0]  read_bank;
   logic [7:0]  read_addr;
   logic [BANKS-1:0] read_sel;
   logic [BANKS-1:0] write_sel;
 
+  // Macro pins, one set a bank
+  logic [BANKS-1:0] pin_en;
+  logic [BANKS-1:0] pin_we;
+  logic [7:0]       pin_addr [BANKS];
+  logic [31:0]      pin_din [BANKS];
+
   logic [31:0] bank_dout [BANKS];
   logic [31:0] bank_data [BANKS];
   logic [31:0] old_word;
   logic [31:0] new_word;
 
-  // Stall on a bank that is written this cycle
-  assign write_now = step2.valid & ~step2.is_end & ~step2.readout;
-  assign acc_stall = acc_valid & acc_add & write_now & (step2.pos[1:0] == acc_pos[1:0]);
+  // Stall on a bank that gets its write this cycle
+  assign write_now = step3.valid & ~step3.is_end & ~step3.readout;
+  assign acc_stall = acc_valid & acc_add & write_now & (step3.pos[1:0] == acc_pos[1:0]);
   assign acc_take = (acc_valid | acc_end) & ~acc_stall;
+  assign read_go = ro_read | (acc_take & acc_valid & acc_add);
 
   assign read_bank = ro_read ? ro_pos[1:0] : acc_pos[1:0];
   assign read_addr = ro_read ? ro_pos[9:2] : acc_pos[9:2];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      read_sel[b] = (ro_read | (acc_take & acc_valid & acc_add)) & (read_bank == 2'(b));
-      write_sel[b] = write_now & (step2.pos[1:0] == 2'(b));
+      read_sel[b] = read_go & (read_bank == 2'(b));
+      write_sel[b] = write_now & (step3.pos[1:0] == 2'(b));
     end
   end
 
-  // Read and write stages
+  // Pin, read and write stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step1 <= '0;
       step2 <= '0;
+      step3 <= '0;
     end else begin
       step1.valid <= ro_read | acc_take;
       step1.is_end <= ~ro_read & acc_end;
@@ -79,22 +91,39 @@ module irc_llr_banks (
       step1.pos <= ro_read ? ro_pos : acc_pos;
       step1.llr <= acc_llr;
       step2 <= step1;
+      step3 <= step2;
     end
   end
 
-  // Macro outputs go straight into registers
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_en[b] <= 1'b0;
+        pin_we[b] <= 1'b0;
+        pin_addr[b] <= '0;
+        pin_din[b] <= '0;
+      end else begin
+        pin_en[b] <= read_sel[b] | write_sel[b];
+        pin_we[b] <= write_sel[b];
+        pin_addr[b] <= write_sel[b] ? step3.pos[9:2] : read_addr;
+        if (write_sel[b]) begin
+          pin_din[b] <= new_word;
+        end
+      end
+    end
+
     irc_sram_256x32 u_bank (
       .clk(clk),
       .scan_en(scan_en),
-      .en(read_sel[b] | write_sel[b]),
-      .we(write_sel[b]),
-      .addr(write_sel[b] ? step2.pos[9:2] : read_addr),
-      .din(new_word),
+      .en(pin_en[b]),
+      .we(pin_we[b]),
+      .addr(pin_addr[b]),
+      .din(pin_din[b]),
       .bit_mask('1),
       .dout(bank_dout[b])
     );
 
+    // Macro outputs go straight into registers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_data[b] <= '0;
@@ -105,14 +134,14 @@ module irc_llr_banks (
   end
 
   // Saturating add per LLR
-  assign old_word = bank_data[step2.pos[1:0]];
+  assign old_word = bank_data[step3.pos[1:0]];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic signed [8:0] sum;
-      sum = 9'($signed(old_word[8 * k +: 8])) + 9'($signed(step2.llr[8 * k +: 8]));
-      if (!step2.add) begin
-        new_word[8 * k +: 8] = step2.llr[8 * k +: 8];
+      sum = 9'($signed(old_word[8 * k +: 8])) + 9'($signed(step3.llr[8 * k +: 8]));
+      if (!step3.add) begin
+        new_word[8 * k +: 8] = step3.llr[8 * k +: 8];
       end else if (sum > 9'sd127) begin
         new_word[8 * k +: 8] = 8'h7F;
       end else if (sum < -9'sd128) begin
@@ -123,10 +152,12 @@ module irc_llr_banks (
     end
   end
 
-  assign end_done = step2.valid & step2.is_end;
-  assign ro_valid = step2.valid & step2.readout;
+  assign end_done = step3.valid & step3.is_end;
+  assign ro_valid = step3.valid & step3.readout;
   assign ro_data = old_word;
-  assign busy = step1.valid | step2.valid;
+
+  // A write still on the pins needs one more clock edge
+  assign busy = step1.valid | step2.valid | step3.valid | (|pin_we);
 
   // One access per bank and cycle
   for (genvar b = 0; b < BANKS; b++) begin : g_one_access

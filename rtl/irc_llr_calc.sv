@@ -35,6 +35,7 @@ module irc_llr_calc (
   localparam int PARTIAL_W = TERM_W + 4;
   localparam int SHIFT_W = PRODUCT_W - 17;
   localparam int CLAMP_W = 10;
+  localparam int FLIP_COPIES = 4;
   localparam logic signed [13:0] LEVEL = 14'sd5181;
 
   typedef struct packed {
@@ -73,8 +74,8 @@ module irc_llr_calc (
   logic [4:0]                s2_exp;
   logic signed [PARTIAL_W-1:0] s2_low [3];
   logic signed [PARTIAL_W-1:0] s2_high [3];
-  logic                      s2_re_negative;
-  logic                      s2_im_negative;
+  logic [FLIP_COPIES-1:0]    s2_subtract_re;
+  logic [FLIP_COPIES-1:0]    s2_subtract_im;
 
   // Scaled terms, floor of the product over 2^17
   logic                      s3_valid;
@@ -92,6 +93,8 @@ module irc_llr_calc (
   logic signed [TERM_W-1:0]    value [3];
   logic signed [PRODUCT_W-1:0] scaled [3];
   logic signed [PRODUCT_W-1:0] term [4];
+  logic [PRODUCT_W-1:0]      flip_re;
+  logic [PRODUCT_W-1:0]      flip_im;
   logic signed [SHIFT_W-1:0]   shifted [4];
   logic signed [CLAMP_W:0]     rounded [4];
   logic [7:0]                  llr [4];
@@ -163,8 +166,8 @@ module irc_llr_calc (
       s2_end <= 1'b0;
       s2_pos <= '0;
       s2_exp <= '0;
-      s2_re_negative <= 1'b0;
-      s2_im_negative <= 1'b0;
+      s2_subtract_re <= '0;
+      s2_subtract_im <= '0;
       for (int i = 0; i < 3; i++) begin
         s2_low[i] <= '0;
         s2_high[i] <= '0;
@@ -174,8 +177,8 @@ module irc_llr_calc (
       s2_end <= s1_end;
       s2_pos <= s1_pos;
       s2_exp <= s1_exp;
-      s2_re_negative <= s1_re[TERM_W-1];
-      s2_im_negative <= s1_im[TERM_W-1];
+      s2_subtract_re <= {FLIP_COPIES{~s1_re[TERM_W-1]}};
+      s2_subtract_im <= {FLIP_COPIES{~s1_im[TERM_W-1]}};
       for (int i = 0; i < 3; i++) begin
         s2_low[i] <= value[i] * $signed({1'b0, llr_scale[3:0]});
         s2_high[i] <= value[i] * $signed({1'b0, llr_scale[7:4]});
@@ -189,10 +192,27 @@ module irc_llr_calc (
     end
   end
 
+  // The 16QAM terms take all four partial products in one sum, with x s
+  // inverted and 2 added when it is subtracted, so the stage has a single
+  // carry chain instead of two in a row. The subtract flag has a copy for
+  // each quarter of the word, so that no flop drives all 78 inversions.
+  always_comb begin
+    for (int i = 0; i < PRODUCT_W; i++) begin
+      flip_re[i] = s2_subtract_re[i * FLIP_COPIES / PRODUCT_W];
+      flip_im[i] = s2_subtract_im[i * FLIP_COPIES / PRODUCT_W];
+    end
+  end
+
   assign term[0] = scaled[0];
   assign term[1] = scaled[1];
-  assign term[2] = !mod16 ? '0 : s2_re_negative ? scaled[2] + scaled[0] : scaled[2] - scaled[0];
-  assign term[3] = !mod16 ? '0 : s2_im_negative ? scaled[2] + scaled[1] : scaled[2] - scaled[1];
+  assign term[2] = !mod16 ? '0 : PRODUCT_W'(s2_low[2]) + (PRODUCT_W'(s2_high[2]) <<< 4)
+                                 + (PRODUCT_W'(s2_low[0]) ^ flip_re)
+                                 + ((PRODUCT_W'(s2_high[0]) <<< 4) ^ flip_re)
+                                 + PRODUCT_W'({s2_subtract_re[0], 1'b0});
+  assign term[3] = !mod16 ? '0 : PRODUCT_W'(s2_low[2]) + (PRODUCT_W'(s2_high[2]) <<< 4)
+                                 + (PRODUCT_W'(s2_low[1]) ^ flip_im)
+                                 + ((PRODUCT_W'(s2_high[1]) <<< 4) ^ flip_im)
+                                 + PRODUCT_W'({s2_subtract_im[0], 1'b0});
 
   // The low 17 bits only feed the floor, so they are not kept
   always_ff @(posedge clk or negedge rst_n) begin

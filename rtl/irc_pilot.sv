@@ -47,6 +47,7 @@ module irc_pilot (
   logic [2:0]          next_rb;
   logic [4:0]          count;
   logic [4:0]          words;
+  logic [4:0]          next_count;
   logic [4:0]          next_words;
   logic [4:0]          issued;
   logic [4:0]          taken;
@@ -138,9 +139,10 @@ module irc_pilot (
 
   // RB sequence
   assign next_rb = running ? rb + 3'd1 : 3'd0;
-  assign count = pilots_of(sf_pilots, rb);
-  assign words = 5'((6'(count) + 6'd1) >> 1);
-  assign next_words = 5'((6'(pilots_of(sf_pilots, next_rb)) + 6'd1) >> 1);
+  // The RB's pilot count is latched as it starts, which keeps the count
+  // select off the sum path. sf_pilots holds until the next subframe opens.
+  assign next_count = pilots_of(sf_pilots, next_rb);
+  assign next_words = 5'((6'(next_count) + 6'd1) >> 1);
 
   assign start = sf_ready && sf_valid;
 
@@ -159,6 +161,8 @@ module irc_pilot (
       sf_ready <= 1'b0;
       phase <= PHASE_SUM;
       rb <= '0;
+      count <= '0;
+      words <= '0;
     end else begin
       // Ready is a register so that it stays low in reset
       sf_ready <= !enter_sum && (!running || finish);
@@ -166,6 +170,8 @@ module irc_pilot (
         running <= 1'b1;
         phase <= PHASE_SUM;
         rb <= next_rb;
+        count <= next_count;
+        words <= next_words;
       end else if (sum_done) begin
         phase <= PHASE_SCALE;
       end else if (enter_mac) begin

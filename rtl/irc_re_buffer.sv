@@ -1,8 +1,9 @@
 // RE buffer of eight 256x48 macros, two per antenna and two REs a word.
 // An RE is written as a half word under the bit mask to all four antennas at
-// once, one cycle after the ingest hands it over. The lanes and the pilot unit
-// read whole words, the lanes first, and a pending write wins over both. Data
-// come back from the registers at the macro pins two cycles after the grant.
+// once, two cycles after the ingest hands it over. The lanes and the pilot unit
+// read whole words, the lanes first, and a pending write wins over both. Each
+// antenna pair has its own pin registers, and data come back from the
+// registers at the macro outputs three cycles after the grant.
 module irc_re_buffer
   import irc_pkg::*;
 (
@@ -36,17 +37,27 @@ module irc_re_buffer
 
   logic        read_go;
   logic [8:0]  read_word;
+  logic [1:0]  select_next;
+  logic [7:0]  addr_next;
 
+  // Macro pins, one register set an antenna pair
+  logic [1:0]  pin_select [NUM_ANT];
+  logic        pin_write [NUM_ANT];
+  logic [7:0]  pin_addr [NUM_ANT];
+  logic        pin_upper [NUM_ANT];
+  logic [23:0] pin_data [NUM_ANT];
+
+  // Read timing
   logic        read_issued;
   logic        read_issued_lane;
   logic        read_issued_upper;
+  logic        read_sent;
+  logic        read_sent_lane;
+  logic        read_sent_upper;
   logic        data_valid;
   logic        data_valid_lane;
-  logic        data_upper;
+  logic [NUM_ANT-1:0] data_upper;
 
-  logic [7:0]  macro_addr;
-  logic [47:0] macro_mask;
-  logic [47:0] macro_din [NUM_ANT];
   logic [47:0] macro_dout [2*NUM_ANT];
   logic [47:0] macro_data [2*NUM_ANT];
   logic [191:0] read_data;
@@ -72,59 +83,78 @@ module irc_re_buffer
   assign read_go = lane_rd_gnt | pil_rd_gnt;
   assign read_word = lane_rd_req ? lane_rd_addr : pil_rd_addr;
 
-  // Macro pins
-  assign macro_addr = write_pending ? write_slot[8:1] : read_word[7:0];
-  assign macro_mask = write_slot[0] ? {24'hFFFFFF, 24'h000000} : {24'h000000, 24'hFFFFFF};
+  assign addr_next = write_pending ? write_slot[8:1] : read_word[7:0];
+
+  for (genvar h = 0; h < 2; h++) begin : g_select
+    assign select_next[h] = write_pending ? (write_slot[9] == 1'(h)) : (read_go & (read_word[8] == 1'(h)));
+  end
 
   for (genvar a = 0; a < NUM_ANT; a++) begin : g_antenna
-    assign macro_din[a] = {2{write_data[24*a +: 24]}};
-
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic select;
-
-      assign select = write_pending ? (write_slot[9] == 1'(h)) : (read_go & (read_word[8] == 1'(h)));
-
-      irc_sram_256x48 u_sram (
-        .clk(clk),
-        .scan_en(scan_en),
-        .en(select),
-        .we(write_pending),
-        .addr(macro_addr),
-        .din(macro_din[a]),
-        .bit_mask(macro_mask),
-        .dout(macro_dout[2*a+h])
-      );
-
-      // Read data leaves the macro late in the cycle, so it goes straight
-      // into this register with nothing in front of it.
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          macro_data[2*a+h] <= '0;
-        end else if (read_issued && read_issued_upper == 1'(h)) begin
-          macro_data[2*a+h] <= macro_dout[2*a+h];
+    // The macros' setup is large and the pair sits far from the requesters,
+    // so every pin is driven by one of the pair's own registers.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_select[a] <= '0;
+        pin_write[a] <= 1'b0;
+        pin_addr[a] <= '0;
+        pin_upper[a] <= 1'b0;
+        pin_data[a] <= '0;
+      end else begin
+        pin_select[a] <= select_next;
+        pin_write[a] <= write_pending;
+        pin_addr[a] <= addr_next;
+        if (write_pending) begin
+          pin_upper[a] <= write_slot[0];
+          pin_data[a] <= write_data[24*a +: 24];
         end
       end
     end
 
-    assign read_data[48*a +: 48] = data_upper ? macro_data[2*a+1] : macro_data[2*a];
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      irc_sram_256x48 u_sram (
+        .clk(clk),
+        .scan_en(scan_en),
+        .en(pin_select[a][h]),
+        .we(pin_write[a]),
+        .addr(pin_addr[a]),
+        .din({2{pin_data[a]}}),
+        .bit_mask(pin_upper[a] ? {24'hFFFFFF, 24'h000000} : {24'h000000, 24'hFFFFFF}),
+        .dout(macro_dout[2*a+h])
+      );
+
+      // Read data leaves the macro late in the cycle, so it goes straight
+      // into this register, without reset or enable. Its word is used only
+      // in the cycle that the read's data_valid marks.
+      always_ff @(posedge clk) begin
+        macro_data[2*a+h] <= macro_dout[2*a+h];
+      end
+    end
+
+    assign read_data[48*a +: 48] = data_upper[a] ? macro_data[2*a+1] : macro_data[2*a];
   end
 
-  // Read timing
+  // Read timing, grant to pins, pins to macro output, output to data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
       read_issued_lane <= 1'b0;
       read_issued_upper <= 1'b0;
+      read_sent <= 1'b0;
+      read_sent_lane <= 1'b0;
+      read_sent_upper <= 1'b0;
       data_valid <= 1'b0;
       data_valid_lane <= 1'b0;
-      data_upper <= 1'b0;
+      data_upper <= '0;
     end else begin
       read_issued <= read_go;
       read_issued_lane <= lane_rd_gnt;
       read_issued_upper <= read_word[8];
-      data_valid <= read_issued;
-      data_valid_lane <= read_issued_lane;
-      data_upper <= read_issued_upper;
+      read_sent <= read_issued;
+      read_sent_lane <= read_issued_lane;
+      read_sent_upper <= read_issued_upper;
+      data_valid <= read_sent;
+      data_valid_lane <= read_sent_lane;
+      data_upper <= {NUM_ANT{read_sent_upper}};
     end
   end
 

@@ -462,7 +462,7 @@ module irc_ingest_tb;
 
   task automatic check_read(read_t request, logic [191:0] data, string port);
     int slot;
-    check(cycle == request.cycle + 2, $sformatf("%s read of word %0d valid %0d cycles after grant", port, request.word, cycle - request.cycle));
+    check(cycle == request.cycle + 3, $sformatf("%s read of word %0d valid %0d cycles after grant", port, request.word, cycle - request.cycle));
     for (int a = 0; a < NUM_ANT; a++) begin
       for (int h = 0; h < 2; h++) begin
         slot = 2 * int'(request.word) + h;
