@@ -96,7 +96,11 @@ Both read ports (pilot unit and lanes) ask for a word index ``w = k[9:1]``
 (9 bits) and get the 48-bit word of every antenna, antenna a in bits
 48a+47 to 48a of ``rd_data``. Protocol: the requester holds ``rd_req`` and
 ``rd_addr``; in a cycle where ``rd_gnt`` is high the request is taken;
-``rd_valid`` is high exactly two cycles later with the data. The lanes win
+``rd_valid`` is high exactly three cycles later with the data. The request
+reaches each antenna pair's macros through a register of its own at the
+macro pins, and the 384 read registers capture the macro outputs in every
+cycle without an enable or a reset, because their contents are used only in
+the cycle that ``rd_valid`` marks. The lanes win
 over the pilot unit. Writes happen only while both readers are idle, because
 the hold-off keeps the next subframe out until the lanes are done and the
 pilot unit only starts on a closed subframe.
@@ -191,7 +195,7 @@ subframe. Per entry and part, with ``alpha = desc.alpha``:
 * otherwise: ``R_avg = sat_32(R_avg + rsh((R - R_avg) * (256 - alpha), 8))``.
 
 Budget: 10 reads and 10 writes, 22 cycles an RB. The solver reads the same
-memory through ``cov_rd_*`` (same protocol as the RE buffer's read ports,
+memory through ``cov_rd_*`` (the RE buffer's handshake with ``cov_rd_valid`` two cycles after the grant,
 averager first). The averager then passes the RB to the solver with
 ``rb_valid``, ``rb_index`` and ``rb_h`` (h unchanged), held until
 ``rb_ready``.
@@ -270,7 +274,7 @@ bits 31 to 0 and w_1 in bits 63 to 32, word ``8b+1`` = w_2 and w_3, word
 ``8b+2`` = ``g.re`` in bits 15 to 0 and s in bits 20 to 16 (other bits zero).
 Each weight is packed real low. The solver then raises ``rb_valid`` with
 ``rb_index`` until the lanes take it (``rb_ready``). The lanes read the
-weights through ``wgt_rd_*`` (same protocol, solver writes first). The
+weights through ``wgt_rd_*`` (the same handshake, two cycles, solver writes first). The
 solver may start the next RB at once.
 
 The loop
@@ -324,9 +328,11 @@ Accumulation
 Four RM_IHPSG13_1P_256x32 banks (``irc_sram_256x32``) hold one word a
 codeword position p: bank ``p mod 4``, address ``p / 4``, LLR k in byte k.
 A write-only position stores the LLRs; an added one stores
-``sat_8(old_k + LLR_k)`` per byte. Each RE is a read and, two cycles later,
-a write of its bank; when the next RE's read would meet a write on the same
-bank, the accumulation stalls a cycle.
+``sat_8(old_k + LLR_k)`` per byte. Each RE is a read of its bank, which
+reaches the bank's own pin registers one cycle after the RE is taken, and a
+write three cycles after the read; when the next RE's read would meet a write
+on the same bank, the accumulation stalls a cycle. The read-out keeps four
+words in flight so that it sends one word a cycle.
 
 Groups, read-out and status words follow the interface document. The
 demapper processes events in order: an ``EVT_OPEN`` may start an early
