@@ -66,6 +66,13 @@ module irc_solver
   logic [63:0] capture;
   logic capture_valid;
   logic [3:0] capture_entry;
+  logic [63:0] staged;
+  logic staged_valid;
+  logic [3:0] staged_entry;
+  logic [33:0] shifted_re;
+  logic [33:0] shifted_im;
+  logic shifted_valid;
+  logic [3:0] shifted_entry;
 
   logic [2:0] aux_count;
   logic aux_valid;
@@ -156,9 +163,23 @@ module irc_solver
     end
   end
 
+  // A second capture stage near the solver carries the long wire from the
+  // memory, so that the load logic keeps its margin for stepping B's adder
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= '0;
+      staged_valid <= 1'b0;
+      staged_entry <= '0;
+    end else begin
+      staged <= capture;
+      staged_valid <= capture_valid;
+      staged_entry <= capture_entry;
+    end
+  end
+
   // Diagonal load and the normalization exponent
-  assign capture_diagonal = capture_entry < 4'(2 * PASS1_READS);
-  assign diagonal_re = {capture[31], capture[31:0]} + (capture_diagonal ? {25'd0, desc.diag_load} : 33'd0);
+  assign capture_diagonal = staged_entry < 4'(2 * PASS1_READS);
+  assign diagonal_re = {staged[31], staged[31:0]} + (capture_diagonal ? {25'd0, desc.diag_load} : 33'd0);
   assign scale_source = diagonal_or | diagonal_re;
 
   always_comb begin
@@ -176,17 +197,30 @@ module irc_solver
       scale <= '0;
     end else if (state == IDLE) begin
       diagonal_or <= '0;
-    end else if (capture_valid && capture_entry < 4'(PASS1_READS)) begin
+    end else if (staged_valid && staged_entry < 4'(PASS1_READS)) begin
       diagonal_or <= scale_source;
       scale <= scale_next;
     end
   end
 
-  // Round half up by s, then saturate to 16 bits
-  function automatic logic [15:0] scale_part(input logic [32:0] value, input logic [4:0] shift);
-    logic [33:0] shifted;
+  // Shift by s with one guard bit for the rounding, registered
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted_re <= '0;
+      shifted_im <= '0;
+      shifted_valid <= 1'b0;
+      shifted_entry <= '0;
+    end else begin
+      shifted_re <= $signed({diagonal_re, 1'b0}) >>> scale;
+      shifted_im <= $signed({staged[63], staged[63:32], 1'b0}) >>> scale;
+      shifted_valid <= staged_valid;
+      shifted_entry <= staged_entry;
+    end
+  end
+
+  // Round half up, then saturate to 16 bits
+  function automatic logic [15:0] round_part(input logic [33:0] shifted);
     logic [34:0] rounded;
-    shifted = $signed({value, 1'b0}) >>> shift;
     rounded = ($signed({shifted[33], shifted}) + 35'sd1) >>> 1;
     if (rounded[34:15] == 20'd0 || rounded[34:15] == 20'hfffff) begin
       return rounded[15:0];
@@ -194,7 +228,7 @@ module irc_solver
     return rounded[34] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  assign scaled = {scale_part({capture[63], capture[63:32]}, scale), scale_part(diagonal_re, scale)};
+  assign scaled = {round_part(shifted_im), round_part(shifted_re)};
 
   // h and the constants are written while the diagonals are in flight
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -225,9 +259,9 @@ module irc_solver
     endcase
   end
 
-  // Register the write so the shifter and the register file fan-out are
-  // timed apart, which leaves the diagonal adder its margin
-  assign load_slot = aux_valid ? 4'(10 + aux_select) : capture_entry - 4'(PASS1_READS);
+  // Register the write so the rounding and the register file fan-out are
+  // timed apart
+  assign load_slot = aux_valid ? 4'(10 + aux_select) : shifted_entry - 4'(PASS1_READS);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,13 +269,13 @@ module irc_solver
       load_index <= '0;
       load_data <= '0;
     end else begin
-      load_en <= aux_valid | (capture_valid && capture_entry >= 4'(PASS1_READS));
+      load_en <= aux_valid | (shifted_valid && shifted_entry >= 4'(PASS1_READS));
       load_index <= load_target(load_slot);
       load_data <= aux_valid ? aux_word : scaled;
     end
   end
 
-  assign load_last = capture_valid && capture_entry == 4'(TOTAL_READS - 1);
+  assign load_last = shifted_valid && shifted_entry == 4'(TOTAL_READS - 1);
   assign avg_rb_ready = state == LOAD && load_last;
 
   // Sequencer

@@ -51,7 +51,7 @@ foreach cell [all_registers -cells] {
   }
 }
 puts "loop registers: [llength $middle] in the middle, [llength $others] others"
-set load_from [get_cells u_solver.capture*]
+set load_from [get_cells u_solver.staged*]
 
 proc worst {label from to} {
   if {$to eq ""} {
