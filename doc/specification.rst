@@ -412,3 +412,89 @@ carry-propagate adder, saturation and the write fan-out to 32 entries) is
 about 9.5 to 11.5 ns, so each stage aims at 5.25 ns and the split between
 the stages is set by hand. The loop's slack before and after each
 restructuring is recorded in the runs.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 52% starting utilization: standard
+cells after scan insertion (every flip-flop counted at its scan twin's area)
+plus the macros, over the core. At RTL freeze the netlist holds 1,284,108 um2
+of cells and 865,731 um2 of macros, which gives a die of 2,517.48 x
+1,678.32 um with a core margin of 10.08 um in x and 11.34 um in y
+(``flow/outline.tcl`` computes it from the synthesized netlist). The plan's
+first estimate was 2,100 x 1,400 um for 600,000 um2 of cells; the design came
+out larger, as the run records explain.
+
+Data flows from west to east. The regions keep the plan's widths where the
+plan fixed them, and the wider die goes to the middle.
+
+==================  ====================================================================
+Region              Contents
+==================  ====================================================================
+ingest strip        x 0 to 130 um: sample pins in the middle of the west edge, skid
+                    buffer, parser, RE buffer write control, the (symbol, RB) table
+RE column           x 130 to 730 um: four antenna pairs, antenna 0 at the top. In each
+                    pair the lower-address macro (R0, pins down) sits above the other
+                    (MX, pins up), facing a 70 um channel that holds only the read
+                    registers. Pairs are 10 um apart
+middle              pilot unit next to the RE column, lanes at the channel mouths,
+                    covariance memory on the north edge (R0) with the averager under
+                    it, weights memory on the south edge (MX), solver region in the
+                    centre sized from its cells at 80% density, configuration
+                    registers beside it
+fabric corridor     100 um wide, 10 um west of the LLR banks, no macros; stage 1 in a
+                    250 um band at the north edge and stage 2 in one at the south edge,
+                    each about 45% full
+east                LLR banks 0 and 1 as a facing pair in the north-east corner, 2 and
+                    3 in the south-east, flush with the east core edge; the demapper
+                    fenced between them; LLR pins in the middle of the east edge
+==================  ====================================================================
+
+Every macro has a 4 um keep-out. The RE and LLR channels are exclusive
+regions for their read registers, so that no other cell takes the room at
+the macro pins.
+
+Pins
+~~~~
+
+Sample, clock, reset and test inputs sit in the middle of the west edge on
+Metal3, LLR and scan outputs in the middle of the east edge. Fabric bit i
+enters on the north edge and leaves on the south edge at the same x inside
+the corridor, even bits on Metal2 and odd bits on Metal4, so that the chip
+can run the bus straight through.
+
+Power grid
+~~~~~~~~~~
+
+Signals use Metal1 to Metal5. The Metal1 followpins are joined by via stacks
+straight to TopMetal1 straps over the whole block, which are the block's
+supply pins. Each SRAM has a macro grid of Metal5 straps over its upright
+Metal4 supply pins in both bands: VDD and VSS in the lowest 38.8 um, and
+VDDARRAY! with VSS from 45.465 um to the top (only 18.9 um on the 64x64).
+The straps are mirrored on MX macros, and VDDARRAY! joins VDD in the global
+connections. Metal5 runs the same way as the followpins, so there are no
+Metal5 straps over the logic. Nothing is drawn on TopMetal2. The grid check
+after the power-grid step requires a Via4 from Metal5 on every SRAM supply
+pin shape and a clean ``check_power_grid`` on VDD and VSS.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the middle of the west edge and ``clk_fab`` at the
+north edge. Leaves hold at most six sinks, under the library's fanout limit
+of eight, so that stepping B's flops can join existing leaves. SRAM clock
+pins are clocked about 0.4 ns before the registers, because SRAM inputs have
+over 5 ns of slack and their outputs about 1.3 ns. The flow reads the SDC
+again after the tree is built, so that port budgets count from the mean
+arrival.
+
+Test
+~~~~
+
+Every flip-flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) after
+the floorplan. After a first global placement the ``clk_core`` flops are cut
+into eight horizontal strips of equal count, each snaked west to east in
+40 um columns as one chain, and the ``clk_fab`` flops form chain 8. No chain
+ends on the first stage of the reset synchronizer. ``scan_en`` gets its own
+buffer tree, and drives the clock gates' test enables and the SRAMs'
+deselect.
