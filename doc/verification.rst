@@ -179,7 +179,11 @@ Case              Content                                                   Revi
                   symbol 5, an ideal channel whose LLR signs the generator
                   checks against the coded bits, and a one-PRB allocation
                   in RB 5
-``banks``         126 data REs an RB, three 16QAM repetitions               R2, R10
+``banks``         126 data REs an RB, three 16QAM repetitions, with 0, 1,   R2, R10
+                  2, 3, 5, 7, 8, 9, 13, 16, 17, 23 and 24 pilots in
+                  different RBs; RB 0 of the first repetition has one
+                  pilot, so its covariance is zero and every Cholesky
+                  pivot is zero while h is not
 ``reset_core``    core resets of 3 cycles in mid-subframe, in
                   mid-processing and in mid-read-out, each followed at
                   once by a packet or a first RE
@@ -191,12 +195,118 @@ Case              Content                                                   Revi
                   clock gates closing, then a read and a write with poll;
                   the write applies from the next subframe
 ``backpressure``  a 2,000-cycle ``llr_ready`` pause about 100 words into a
-                  read-out while the next subframe arrives
+                  read-out while the next subframe arrives, with reads and
+                  a polled write among its REs whose responses must go
+                  ahead of the waiting read-out words
 ================  ========================================================  =======
 
 The pauses in ``groups`` and ``backpressure`` are placed by input position
 and idle cycles, so where they fall in the read-out depends on the block's
 timing. The expected words do not.
+
+Port checks
+-----------
+
+Besides the word-for-word comparison, the testbench checks the port rules
+of the interface document in every run. It sees only the ports, so where the
+interface gives no latency the check allows the bound in the table below.
+
+=============================  ==============================================================
+Check                          Rule and the bound it allows
+=============================  ==============================================================
+``smp_ready`` low              Only a full input buffer may hold it low. The buffer then holds
+                               the last two beats taken, and the older one must be one that
+                               may wait: a first RE whose previous subframe's status word has
+                               not been taken more than 4 cycles ago (not the first subframe
+                               after a core reset), or a packet's last byte with at least two
+                               earlier responses outstanding within the last 4 cycles. So
+                               ``smp_ready`` returns at most 4 cycles after the status word
+                               that ends the hold-off has been taken
+held first RE                  At most two beats are taken after a first RE that is certainly
+                               held, which is one taken within 300 cycles of a complete
+                               subframe's last RE. The lanes cannot finish sooner, because the
+                               solver runs its 69-word program for each of the six RBs first
+response order                 Once a response waits, at most the word being presented is taken
+                               before it. A response counts as waiting 12 cycles after its
+                               packet's last byte is taken, or 3 cycles after the previous
+                               response is taken, whichever is later. The testbench works out
+                               from each packet's length, format and frame check whether it
+                               owes a response
+stalled words                  ``llr_data`` and ``llr_tag`` hold while ``llr_valid`` is high and
+                               ``llr_ready`` low. Every run must stall a presented word at least
+                               once. Runs without random back-pressure (``workload``) hold
+                               ``llr_ready`` low for two cycles at the first response and the
+                               first status word without a read-out, which leaves the
+                               throughput figure unchanged
+=============================  ==============================================================
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check draws mutants of the RTL and requires the
+testbenches to catch most of them. A survivor that some input can expose is
+answered with a better case. The seed of a non-positive pivot and the read
+requests for RBs with 7 or 8 pilots, for example, are now checked by the
+varied pilot counts of ``banks``. The survivors below change no output for
+any input, for the reason given with each.
+
+``rtl/irc_llr_banks.sv``, line 68, ``read_go`` stuck at 1
+  Every cycle then reads the bank of ``acc_pos`` (or ``ro_pos``) at its
+  address, also when no RE is taken, when the RE is written rather than
+  added, or while it is stalled. In a cycle where the bank also gets its
+  write, the pins take the write as before, because ``pin_addr`` and
+  ``pin_we`` follow ``write_sel``. A read that the original makes is made in
+  the same cycle with the same pins. The extra reads only change the bank's
+  ``A_DOUT``. ``bank_data`` is used only in the cycle where ``step3`` holds an
+  added RE or a read-out word of that bank, and it then holds the data of that
+  access's own read, made at the edge before, which is the same in both
+  designs. Memory contents follow, so no output can differ. The RTL assertion
+  against a read and a write of one bank in one cycle does catch this mutant
+  in simulation, but the mutant check reads the RTL without assertions.
+
+``rtl/irc_sram_256x32.sv``, line 21, ``~we`` stuck at 1 at ``A_REN``
+  The macro then reads during each write, which is a write-through: the
+  array is written exactly as before and only ``A_DOUT`` takes the written
+  word. As above, ``bank_data`` is used only one edge after the read of the
+  access that uses it. A write and such a read never meet on one bank at one
+  edge, since an added RE stalls on a bank that is being written, a
+  written-only RE uses no read data, and a read-out starts only after the
+  accumulation pass has ended. So the written word in ``A_DOUT`` is always
+  replaced by a read before it is used.
+
+``rtl/irc_clock_gate.sv``, line 9, ``SCE`` stuck at 1 on the demapper's gate
+  The demapper's clock then never stops. Its gate is closed only while the
+  state is IDLE, the LLR stages and the banks are empty and the read-out
+  queue holds no word. Then ``accept_open`` is low, so the LLR input buffer
+  takes nothing, every valid bit of the LLR stages, bank steps and queue is
+  zero and stays zero, ``ro_next``, ``ro_in_flight`` and ``last_mark`` are
+  already zero, and the banks are not enabled. Extra edges only reload the
+  data registers of empty stages and the address pins of deselected
+  macros, which nothing reads before a valid access loads them again.
+
+``rtl/irc_ingest.sv``, line 454, ``parser_bad_packets != 2'd0`` stuck at 1
+  The counter is then written in every cycle. When no packet is dropped the
+  value written is ``bad_packets + 0``, and the saturation test
+  ``bad_packets > 16'hFFFF - 0`` is false, so it keeps its value.
+
+``rtl/irc_llr_banks.sv``, line 99, ``pin_we`` never reset
+  Only ``pin_en`` selects a bank (``A_MEN``, ``A_WEN`` and ``A_REN`` are all
+  gated by it), and ``pin_en`` is still reset. A ``pin_we`` left high by a
+  core reset in the middle of a write, or by power-on, therefore reaches no
+  macro. The next edge of the demapper's clock, during or after the reset,
+  loads it with ``write_sel``, which is zero while the steps are empty, and
+  that edge loads ``pin_en`` with zero too. Its only other reader is the
+  banks' ``busy``, which can only keep the demapper's clock open for that
+  edge, and such extra edges change nothing, as for the gate above.
+
+``rtl/irc_solver.sv``, line 158, ``state == IDLE`` stuck at 0 for ``capture_entry``
+  The mutant lies in the logic of ``capture_entry`` alone, which then loads
+  ``response_count`` whenever ``cov_rd_valid`` is high, also in IDLE. The
+  solver raises ``cov_rd_req`` only as it leaves IDLE and drops it at its
+  fourteenth grant, and every ``cov_rd_valid`` (two cycles after a grant)
+  comes before ``load_last``, which is what ends LOAD. IDLE is entered only
+  from DONE, so ``cov_rd_valid`` is never high in IDLE and
+  ``capture_entry`` takes the same values.
 
 Model self-test
 ---------------

@@ -40,15 +40,20 @@ RESERVED_SYMBOLS = (12, 13)
 RESERVED_OFFSETS = (2, 3, 8, 9)
 
 
-def layout(data_per_rb=120, rbs=range(model.NUM_RB)):
-    """Kinds of one subframe's REs: CRS-like pilots, control region and reserved REs unused."""
+def layout(data_per_rb=120, rbs=range(model.NUM_RB), pilots=None):
+    """Kinds of one subframe's REs: CRS-like pilots, control region and reserved REs unused.
+
+    pilots gives each RB's pilot count; the pilot positions past it are left unused."""
     grid = [[UNUSED] * model.NUM_SC for _ in range(model.NUM_SYM)]
     for rb in rbs:
+        kept = model.MAX_PILOTS if pilots is None else pilots[rb]
         for symbol in range(model.NUM_SYM):
             for offset in range(12):
                 sc = 12 * rb + offset
                 if symbol in PILOT_SYMBOLS and offset in PILOT_OFFSETS:
-                    grid[symbol][sc] = PILOT
+                    if kept > 0:
+                        grid[symbol][sc] = PILOT
+                        kept -= 1
                 elif symbol in CONTROL_SYMBOLS:
                     grid[symbol][sc] = UNUSED
                 elif symbol in RESERVED_SYMBOLS and offset in RESERVED_OFFSETS:
@@ -523,14 +528,29 @@ def codeword():
     return case
 
 
+# Pilot counts of the banks case's RBs, one row a repetition: none, one, odd and even
+# counts up to the limit, and 7 and 8, which take four words a pass
+BANK_PILOTS = (
+    (1, 0, 7, 24, 2, 13),
+    (8, 3, 16, 5, 24, 9),
+    (17, 23, 1, 0, 8, 7),
+)
+
+
 def banks():
     case = Case("banks", 7)
     link = Link(case.rng)
     bits = group_bits(case.rng, 0x71)
     case.configure(mode=1, llr_scale=0xC0, alpha=0x80, group=0x71)
-    for flags in (REP_FIRST_RESTART, REP_NONE, REP_LAST):
+    for flags, pilots in zip((REP_FIRST_RESTART, REP_NONE, REP_LAST), BANK_PILOTS):
         case.configure(repetition=flags)
-        case.subframe(link, bits, True, grid=layout(data_per_rb=126))
+        case.subframe(link, bits, True, grid=layout(data_per_rb=126, pilots=pilots))
+
+    # A single pilot leaves no residual, so RB 0 of the restarted first repetition
+    # reaches the solver with a zero diagonal and a nonzero h
+    single = [entry for entry in case.model.trace if entry["sequence"] == 0 and entry["rb"] == 0]
+    assert single and all(entry["r_avg"][n][0] == 0 for entry in single for n in range(model.NUM_ANT))
+    assert any(part != 0 for entry in single for value in entry["h"] for part in value)
     return case
 
 
@@ -628,7 +648,16 @@ def backpressure():
     beats = subframe_beats(link, bits, True, layout())
     case.beat(*beats[0], idle=1760, bits=bits, mod16=True)
     case.pause(2000)
-    case.beats(beats[1:], bits=bits, mod16=True)
+
+    # Responses produced while read-out words wait must go ahead of them
+    case.beats(beats[1:200], bits=bits, mod16=True)
+    case.read(model.REG_SUBFRAMES)
+    case.write(model.REG_LLR_SCALE, 0x0080, poll=True)
+    case.beats(beats[200:600], bits=bits, mod16=True)
+    case.read(model.REG_ID)
+    case.read(model.REG_GROUP)
+    case.read(model.REG_MODE)
+    case.beats(beats[600:], bits=bits, mod16=True)
     case.subframe(link, bits, True)
     return case
 
