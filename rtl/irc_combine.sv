@@ -77,6 +77,7 @@ module irc_combine
   state_t state;
   logic [2:0] rb;
   logic [7:0] rb_slots;
+  logic [7:0] offered_slots;
 
   // Weights of the current RB
   logic [1:0]  wgt_requested;
@@ -120,7 +121,8 @@ module irc_combine
 
   // Lanes
   logic [1:0]         lane_read_slot [LANES];
-  logic [PASS_W-1:0]  lane_pass [LANES];
+  // Packed, so that each lane's pass keeps its lane's number in sign-off's RTL reader
+  logic [LANES-1:0][PASS_W-1:0] lane_pass;
   logic [LANES-1:0]   lane_odd;
   logic [191:0]       lane_word [LANES];
   logic signed [15:0] lane_weight_re [LANES];
@@ -152,6 +154,17 @@ module irc_combine
     .gated_clk(gated_clk)
   );
 
+  // Data slots of the offered RB
+  // An index past the last RB offers no slots, so that no select reads past the end of sf_data_res.
+  always_comb begin
+    offered_slots = '0;
+    for (int b = 0; b < NUM_RB; b++) begin
+      if (sol_rb_index == 3'(b)) begin
+        offered_slots = sf_data_res[8 * b +: 8];
+      end
+    end
+  end
+
   // RB sequencing
   assign sol_rb_ready = (state == IDLE);
   assign issue_end = (state == FINISH) & advance;
@@ -166,8 +179,8 @@ module irc_combine
         IDLE: begin
           if (sol_rb_valid) begin
             rb <= sol_rb_index;
-            rb_slots <= sf_data_res[8 * sol_rb_index +: 8];
-            if (sf_data_res[8 * sol_rb_index +: 8] != '0) begin
+            rb_slots <= offered_slots;
+            if (offered_slots != '0) begin
               state <= WEIGHTS;
             end else if (sol_rb_index == 3'(NUM_RB - 1)) begin
               state <= FINISH;
@@ -268,7 +281,7 @@ module irc_combine
       in_flight <= '0;
     end else begin
       if (state == IDLE && sol_rb_valid) begin
-        fetch_left <= 7'((sf_data_res[8 * sol_rb_index +: 8] + 8'd1) >> 1);
+        fetch_left <= 7'((offered_slots + 8'd1) >> 1);
         fetch_word <= 9'(sol_rb_index) * 9'(RB_SLOTS / 2);
       end else if (fetch_grant) begin
         fetch_left <= fetch_left - 7'd1;
@@ -311,7 +324,7 @@ module irc_combine
     end else if (state == IDLE) begin
       walk_symbol <= '0;
       walk_rank <= '0;
-      walk_left <= sol_rb_valid ? sf_data_res[8 * sol_rb_index +: 8] : '0;
+      walk_left <= sol_rb_valid ? offered_slots : '0;
       pos_valid <= 1'b0;
     end else if (walk_step) begin
       if (walk_rank < cnt_count) begin
@@ -400,7 +413,12 @@ module irc_combine
   // Even slots sit in the low half of each antenna's word.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_word[l] = word_buffer[lane_read_slot[l]];
+      lane_word[l] = '0;
+      for (int w = 0; w < WORDS; w++) begin
+        if (lane_read_slot[l] == 2'(w)) begin
+          lane_word[l] = word_buffer[w];
+        end
+      end
       lane_weight_re[l] = '0;
       lane_weight_im[l] = '0;
       lane_sample_re[l] = '0;

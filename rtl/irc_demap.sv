@@ -106,7 +106,7 @@ module irc_demap
   logic        ro_done;
   logic [2:0]  last_mark;
   logic [31:0] queue_data [QUEUE_DEPTH];
-  logic        queue_last [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_last;
   logic [2:0]  queue_count;
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;

@@ -128,7 +128,7 @@ module irc_ingest
   logic        event_request_kind;
   logic [7:0]  event_request_seq;
   logic [1:0]  event_stage_valid;
-  logic        event_stage_kind [2];
+  logic [1:0]  event_stage_kind;
   logic [7:0]  event_stage_seq [2];
   logic [2:0]  event_count;
 
@@ -206,8 +206,20 @@ module irc_ingest
   // RB occupancy and slot
   // A first RE is only taken as the opening beat, so its first flag alone
   // selects the cleared counts and keeps the hold-off off this path.
-  assign rb_data = head_first ? 8'd0 : data_count[head_rb];
-  assign rb_pilots = head_first ? 5'd0 : pilot_count[head_rb];
+  // A compare per RB, since an index of 6 or 7 would read past the last count.
+  always_comb begin
+    rb_data = '0;
+    rb_pilots = '0;
+    if (!head_first) begin
+      for (int b = 0; b < NUM_RB; b++) begin
+        if (head_rb == 3'(b)) begin
+          rb_data = data_count[b];
+          rb_pilots = pilot_count[b];
+        end
+      end
+    end
+  end
+
   assign total_base = head_first ? 10'd0 : data_total;
   assign rb_full = (rb_data + 8'(rb_pilots)) == RB_CAPACITY;
   assign overflow = re_taken & ((is_data & rb_full) | (is_pilot & (rb_full | rb_pilots == PILOT_LIMIT)));

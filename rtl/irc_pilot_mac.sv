@@ -36,6 +36,8 @@ module irc_pilot_mac #(
   logic signed [30:0] sum_im;
   logic [1:0]         row;
   logic [1:0]         column;
+  logic signed [12:0] column_re;
+  logic signed [12:0] column_im;
   logic [1:0]         second;
   logic               energy;
   logic [3:0][30:0]   acc_re;
@@ -62,14 +64,27 @@ module irc_pilot_mac #(
     endcase
   end
 
+  // The upper unit never reads column 3, so an indexed select would be cut to three
+  // entries with an open value past them; a compare per entry keeps every value defined.
+  always_comb begin
+    column_re = e_re[0];
+    column_im = e_im[0];
+    for (int i = 1; i < 4; i++) begin
+      if (column == 2'(i)) begin
+        column_re = e_re[i];
+        column_im = e_im[i];
+      end
+    end
+  end
+
   assign a1 = e_re[row];
-  assign b1 = e_re[column];
+  assign b1 = column_re;
   assign a2 = e_im[row];
-  assign b2 = e_im[column];
+  assign b2 = column_im;
   assign a3 = energy ? e_re[second] : e_im[row];
-  assign b3 = energy ? e_re[second] : e_re[column];
+  assign b3 = energy ? e_re[second] : column_re;
   assign a4 = energy ? e_im[second] : e_re[row];
-  assign b4 = energy ? e_im[second] : e_im[column];
+  assign b4 = energy ? e_im[second] : column_im;
 
   // Products
   always_ff @(posedge clk or negedge rst_n) begin

@@ -41,11 +41,13 @@ module irc_re_buffer
   logic [7:0]  addr_next;
 
   // Macro pins, one register set an antenna pair
-  logic [1:0]  pin_select [NUM_ANT];
-  logic        pin_write [NUM_ANT];
-  logic [7:0]  pin_addr [NUM_ANT];
-  logic        pin_upper [NUM_ANT];
-  logic [23:0] pin_data [NUM_ANT];
+  // The one-bit copies are packed vectors. As unpacked arrays of bits, sign-off's
+  // RTL reader numbered them in reverse and paired antenna 0's register with antenna 3's.
+  logic [1:0]         pin_select [NUM_ANT];
+  logic [NUM_ANT-1:0] pin_write;
+  logic [7:0]         pin_addr [NUM_ANT];
+  logic [NUM_ANT-1:0] pin_upper;
+  logic [23:0]        pin_data [NUM_ANT];
 
   // Read timing
   logic        read_issued;

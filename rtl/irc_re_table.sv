@@ -29,7 +29,6 @@ module irc_re_table
   logic [3:0] count_q;
   logic [9:0] start_q;
 
-  logic [6:0] rd_index;
   logic [3:0] count [ENTRIES];
   logic [9:0] start [ENTRIES];
 
@@ -78,14 +77,18 @@ module irc_re_table
   end
 
   // Lookup
-  assign rd_index = 7'(rd_symbol) * 7'(NUM_RB) + 7'(rd_rb);
-
+  // Each entry is chosen by its own symbol and RB match, so that no index can pass the
+  // last entry; a pair outside the table reads zero.
   always_comb begin
     rd_count = '0;
     rd_start = '0;
-    if (rd_symbol < 4'(NUM_SYM) && rd_rb < 3'(NUM_RB)) begin
-      rd_count = count[rd_index];
-      rd_start = start[rd_index];
+    for (int s = 0; s < NUM_SYM; s++) begin
+      for (int b = 0; b < NUM_RB; b++) begin
+        if (rd_symbol == 4'(s) && rd_rb == 3'(b)) begin
+          rd_count = count[s * NUM_RB + b];
+          rd_start = start[s * NUM_RB + b];
+        end
+      end
     end
   end
 

@@ -147,7 +147,7 @@ module irc_solver_loop
   logic [2*WIDTH-1:0] final_re;
   logic [2*WIDTH-1:0] final_im;
 
-  logic        rsq_q [COPIES];
+  logic [COPIES-1:0] rsq_q;
   logic [31:0] destination_q;
   logic [15:0] seed;
   part_t       part_re;
