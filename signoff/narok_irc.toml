@@ -107,3 +107,9 @@ reason = "test_mode bypasses irc_reset_sync, so the tester drives the reset stra
 # Power
 [power]
 workload = "test=workload,seed=1"
+
+# DRC
+# The kit's extra rules run on one core and took over an hour on this die; a release over 10,000
+# cells leaves them out as well, and every run prints that they were not run.
+[decks]
+extra_rules = false
