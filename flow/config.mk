@@ -49,16 +49,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Clock tree; leaves of six keep two places free on each for later flops
-export CTS_CLUSTER_SIZE = 6
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Clock tree; its builder's options, with leaves of six that keep two places free on each for
+# later flops, stand in tools/tools.mk
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # Hold into the SRAM pins comes out short at sign-off by less than this margin
 export HOLD_SLACK_MARGIN = 0.1
 
+# Slew and load kept under their limits by a share, for what extraction adds to the estimates.
+# The SRAM read data pins, at 64 fF, came out up to 10% over at sign-off with a margin of 20%.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 40
+
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -39,3 +39,6 @@ set plan(scan_twin) {
 set plan(re_master) RM_IHPSG13_1P_256x48_c2_bm_bist
 set plan(matrix_master) RM_IHPSG13_1P_64x64_c2_bm_bist
 set plan(llr_master) RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# SRAM clock pins ahead of the registers, in ns
+set plan(sram_clock_lead) 0.5

@@ -1,0 +1,109 @@
+# Channels between facing macros, opened for the clock tree and repairs and closed after them
+# The channels are exclusive regions, so that placement keeps other logic out of them. The legalizer
+# also pushes every later cell that is not a member out of a region, so clock leaves, hold buffers
+# and repair buffers of the macro pins would end up far from the pins, with slow edges there.
+# From the clock tree to the end of global routing the channels are therefore no regions; their
+# boxes wait in a property of the block, and afterwards each becomes a region again with all the
+# cells inside it as members.
+
+proc open_channels {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || ![string match *_channel_* [$region getName]]} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lappend boxes [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  odb::dbStringProperty_create $block channels $boxes
+  puts "Channels: [llength $boxes] opened"
+}
+
+# Open, the LLR channels draw leaves of the demapper's gated tree that clock registers on the far
+# side of a bank, with slow edges there. Such a leaf goes back to the middle of its registers.
+proc leaves_out_of_channels {} {
+  set block [ord::get_db_block]
+  set boxes [[odb::dbStringProperty_find $block channels] getValue]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [$driver findITerm CLK] ne "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach entry $boxes {
+      lassign $entry - x0 y0 x1 y1
+      if {$driver_x < $x0 || $driver_x > $x1 || $driver_y < $y0 || $driver_y > $y1} {
+        continue
+      }
+      set x 0
+      set y 0
+      set outside 0
+      foreach load $loads {
+        lassign [$load getAvgXY] - load_x load_y
+        incr x $load_x
+        incr y $load_y
+        if {$load_x < $x0 || $load_x > $x1 || $load_y < $y0 || $load_y > $y1} {
+          incr outside
+        }
+      }
+      if {$outside > 0} {
+        $driver setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
+}
+
+proc close_channels {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block channels]
+  if {$property eq "NULL"} {
+    utl::error FLW 951 "No channels were opened"
+  }
+  set boxes [$property getValue]
+  set groups {}
+  foreach entry $boxes {
+    lassign $entry name x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    lappend groups [odb::dbGroup_create $region $name] $x0 $y0 $x1 $y1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach {group x0 y0 x1 y1} $groups {
+      if {[$cell xMin] >= $x0 && [$cell yMin] >= $y0 && [$cell xMax] <= $x1 && [$cell yMax] <= $y1} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  odb::dbProperty_destroy $property
+  foreach {group - - - -} $groups {
+    puts "Channels: [$group getName] closed with [llength [$group getInsts]] cells"
+  }
+}

@@ -1,0 +1,11 @@
+run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,clk_fab_wns_ns,hold_wns_ns,overflow,drc,area_um2,note
+headcheck,2960ecb,signoff,-0.160,,,pass,,0,,first routed layout; clk_core tree up to 14 buffer levels with buf_1 and buf_2; 2.33 ns setup skew at the tree; SRAM input slew 1.01 ns; A_DOUT 78 fF
+closure-base,dbc4e58+,cts,,,,,,,,old clock settings on this RTL; depth 11 to 25; register clock arrival 2.84 to 3.70 ns at slow; SRAM pins 0.9 ns ahead; 103 clock pins over 150 ps at typical
+closure-a,dbc4e58+,cts,,,,,,,,bounded tree and SRAM lead; depth 7 to 11; registers 2.07 to 2.53 ns; SRAM pins 0.37 ns ahead; a slew repair after hold repair put some 30 buffers in series on the reset net (recovery -2.2 ns) and was dropped
+closure-c,dbc4e58+,grt,-0.06,-0.11,,,615,,,channels closed; clock pin slew 70 ps at most at typical; SRAM input slew up to 1.55 ns at slow (hold and repair buffers pushed out of the channels)
+closure-d,dbc4e58+,grt,0.298,0.00,2.499,,1,,,all channels open from the tree to global routing; RE pin slew cured; LLR bank 0 A_DIN 0.73 ns at typical; 96 clock pins over 150 ps at typical from demapper leaves in the LLR channels
+closure-1,dbc4e58+,signoff,0.504,0.00,2.714,0.049,125,0,2309990,as closure-d through GDS; slack and slew pass; A_DOUT 70.1 and 65.2 fF on two RE pins; 55 clock pins over 150 ps at typical (240 ps; demapper)
+closure-2,dbc4e58+,grt,-0.15,-0.85,,,84,,,also the registers that drive SRAM inputs fenced into the channels; 86 clock pins over 150 ps at typical; dropped
+closure-3,dbc4e58+,grt,,,,,,,,as closure-2 with the LLR channels closed; global routing stopped: 642 nets against 357 tracks at the south LLR channel's mouth
+closure-4,dbc4e58+,signoff,0.655,0.00,2.282,0.044,1191,0,2308230,RE channels open and LLR channels closed; slack passes; LLR bank A_DIN slew up to 0.854 ns and A_DOUT up to 101.8 fF (20 pins); 1 clock pin over 150 ps at typical (173 ps)
+closure-5,dbc4e58+,signoff,0.410,0.00,2.287,0.039,4,0,2309558,final settings: all channels open and demapper leaves moved back to their registers; slack and electrical pass; SRAM pins 0.45 ns ahead; port skew 0.26 ns; 12 clock pins over 150 ps at typical (320 ps; two demapper leaves)
