@@ -285,10 +285,11 @@ close $channel
 set stray [lsort -unique [lmap {- layer} $wiring {expr {$layer in $signal_layers ? [continue] : $layer}}]]
 check [expr {[llength $stray] == 0}] "signal wiring on Metal1 to Metal5 only ([expr {[llength $wiring] / 2}] segments, stray: $stray)"
 
-# Scan chains, traced from each scan_in through SCD to Q, and through buffers and inverter pairs
+# Scan chains, traced from each scan_in through SCD to Q, and through buffers, hold delay cells and
+# inverter pairs
 proc repeater_output {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match *_buf_* $master]} {
+  if {[string match *_buf_* $master] || [string match *_dlygate* $master]} {
     return [list [[$inst findITerm X] getNet] 0]
   }
   if {[string match *_inv_* $master]} {
