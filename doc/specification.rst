@@ -420,7 +420,7 @@ The outline is a 3:2 rectangle sized for 52% starting utilization: standard
 cells after scan insertion (every flip-flop counted at its scan twin's area)
 plus the macros, over the core. At RTL freeze (commit ea5c5c9) the netlist
 holds 1,279,466 um2 of cells and 865,731 um2 of macros, which gives a die of
-2,517.48 x 1,678.32 um (4,225,157 um2) with a core margin of 10.08 um in x
+2,517.48 x 1,678.32 um (4,225,137 um2) with a core margin of 10.08 um in x
 and 11.34 um in y (``flow/outline.tcl`` computes it from the synthesized
 netlist, with the die height a whole number of 3.78 um rows). The plan's
 first estimate was 2,100 x 1,400 um for 600,000 um2 of cells; the design came
