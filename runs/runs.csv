@@ -1,4 +1,9 @@
 run,commit,stage,clk_core_wns_ns,clk_core_tns_ns,clk_fab_wns_ns,hold_wns_ns,overflow,drc,area_um2,note
+first-gplace,9fcacd3,gplace,-0.906,-7.43,2.841,,0.0951,,,LANES = 4; first global placement; die 2563 x 1709 um
+first-place,9fcacd3,place,-1.464,-43.9,,,,,,LANES = 4; after detailed placement; RE buffer read_issued fan-out and LLR bank inputs
+rtl-timing-A,2960ecb~,place,-1.511,-44.47,,,,,,LANES = 2 as integrated (runs/rtl_timing.rst run A)
+rtl-timing-E,2960ecb,cts,0.163,0.00,,,,,,per-pair pin registers and replicated selects (runs/rtl_timing.rst run E)
+loop-slack-1,dbc4e58,gplace,,,,,,,,solver loop stage 1 +0.211 ns and stage 2 +0.491 ns; load stage +3.947 ns (runs/solver_loop.rst)
 headcheck,2960ecb,signoff,-0.160,,,pass,,0,,first routed layout; clk_core tree up to 14 buffer levels with buf_1 and buf_2; 2.33 ns setup skew at the tree; SRAM input slew 1.01 ns; A_DOUT 78 fF
 closure-base,dbc4e58+,cts,,,,,,,,old clock settings on this RTL; depth 11 to 25; register clock arrival 2.84 to 3.70 ns at slow; SRAM pins 0.9 ns ahead; 103 clock pins over 150 ps at typical
 closure-a,dbc4e58+,cts,,,,,,,,bounded tree and SRAM lead; depth 7 to 11; registers 2.07 to 2.53 ns; SRAM pins 0.37 ns ahead; a slew repair after hold repair put some 30 buffers in series on the reset net (recovery -2.2 ns) and was dropped

@@ -1,0 +1,19 @@
+Runs
+====
+
+``runs.csv`` is the table of runs: stage reached, ``clk_core`` WNS and TNS,
+``clk_fab`` WNS, hold WNS, global-route overflow, router DRC count and cell
+area, each with the commit it ran on (a ``+`` or ``~`` marks a working tree
+near that commit). The records below explain the runs that decided
+something.
+
+========================  ==========================================================
+Record                    Subject
+========================  ==========================================================
+``first_synthesis.rst``   cell counts by unit and the choice of LANES = 2
+``solver_loop.rst``       the solver loop's restructuring, slack before and after
+``rtl_timing.rst``        RTL changes for ``clk_core`` outside the loop
+``closure.rst``           clock tree, SRAM pin slew and load on the routed layout
+``signoff_1.rst``         the first whole sign-off run
+``signoff_2.rst``         the whole sign-off run at RTL freeze
+========================  ==========================================================
