@@ -175,8 +175,30 @@ Not measured
   still has 18 rows and needs six levels, and a 3:2 level in front of the
   final adder would lengthen stage 2.
 * No placement region of its own was made for the register file.
-* The routed block with its clock tree, and hold at the fast corner, were
-  not run with the new loop.
+* Hold at the fast corner was not looked at for the loop alone; the whole
+  block's hold passes (below).
 * The loop alone grew from 188,000 to about 212,000 um2 placed (162,000 to
   183,000 um2 in synthesis at 7.142 ns). The solver region grew from 515 to
   549 um a side, beyond the plan's 450 um.
+
+Final slack
+-----------
+
+On the routed layout at RTL freeze (commit 15856e8 and the flow of commit
+48c438c), with the sign-off command's own extraction at the slow corner, the
+5% derate, 0.214 ns of setup uncertainty and the propagated clock
+(``scripts/solver_slack.tcl``):
+
+=====================  ==========================
+Stage                  Slack
+=====================  ==========================
+loop stage 1           +0.578 ns
+loop stage 2           +0.805 ns
+covariance load stage  +3.796 ns (2 ns kept for stepping B)
+=====================  ==========================
+
+The covariance load stage was moved one register further from the memory
+(commit dbc4e58): a second capture register near the solver and a registered
+shift ahead of the rounding, which took its slack from 1.54 to 3.95 ns at
+global placement. The load gains two cycles of latency an RB, which the
+solver's budget of 220 cycles absorbs.
