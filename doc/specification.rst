@@ -499,3 +499,12 @@ into eight horizontal strips of equal count, each snaked west to east in
 ends on the first stage of the reset synchronizer. ``scan_en`` gets its own
 buffer tree, and drives the clock gates' test enables and the SRAMs'
 deselect.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ea5c5c9. From there a change to the RTL needs a
+reason from a report, a review or a failing test. The outline that 52%
+starting utilization gives from the measured cell and macro area is
+2,517.48 x 1,678.32 um, or 4,225,137 um2 of die, which is the figure for a
+goal on ``die_area_um2``.

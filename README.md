@@ -9,44 +9,67 @@ writes max-log LLRs accumulated over repetitions. It is one flat block in IHP
 SG13G2 with 14 SRAM macros, on a 140 MHz core clock, with the memory
 subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout, stepping A](doc/layout.png)
 
-**Status: not signed off.** Stepping A has reached a routed layout and GDS;
-the misses stand in `signoff/pending` with their figures. Stepping B (the
-diagonal-load ECO) has not been started.
+**Status: not signed off.** RTL freeze is declared at commit ea5c5c9. The
+whole sign-off run of stepping A from a clean checkout (runs/signoff_2.rst)
+ended `SIGNOFF FAIL` with 28 checks passed, `clocks` open (clock-pin slew at
+the typical corner on 12 pins) and `record` failed because no figures had been
+recorded yet. Stepping B, the diagonal-load ECO, has not been started. Open
+items stand in `signoff/pending`.
 
 ## Targets
 
-| Target (requirements section 6) | Limit | Measured | Run |
-|---|---|---|---|
-| clk_core setup, slow corner, OCV | >= 0 ns at 7.142 ns | see the table in `runs/` | |
-| clk_fab setup | >= 0 ns at 10 ns | | |
-| hold, fast corner | >= 0 ns | | |
-| accumulate cycles, worst subframe | <= 2,800 | 2,474 | `+test=workload`, commit 2960ecb |
-| starting utilization | 52% | 52.0% | global placement, `runs/` |
-| outline | 3:2 rectangle | 3:2 | floorplan check |
-| static IR drop | <= 3% per rail | not measured yet | |
-| cells | about 32,000 (plan) | 74,454 (71,349 logic) | `runs/first_synthesis.rst` |
+Figures come from the whole sign-off run of commit bcd4154 (RTL of commit
+ea5c5c9) unless the row names another run.
+
+| Target (requirements section 6) | Limit | Measured |
+|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.410 ns |
+| clk_fab setup | >= 0 ns at 10 ns | +2.287 ns |
+| hold, all modes and corners | >= 0 ns | +0.039 ns (fast corner) |
+| recovery of the core reset | >= 0 ns | +2.575 ns |
+| shift mode at 25 MHz | >= 0 ns | +4.893 ns setup, +0.039 ns hold |
+| solver loop, final slack | >= 0 ns | +0.578 ns and +0.805 ns (runs/solver_loop.rst) |
+| port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`) |
+| accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) |
+| starting utilization | 52% | 52.0% at placement start |
+| outline | 3:2 rectangle | 2,517.48 x 1,678.32 um |
+| pin edges | samples west, LLRs east, fabric north to south | met (floorplan check) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; TopMetal2 check: 0 shapes) |
+| static IR drop | <= 3% per rail | 0.52% VDD, 0.32% VSS, fed at the block's pins |
+| clock-pin slew at the typical corner (sign-off) | <= 150 ps | 320 ps on 12 pins: open |
+| DRC, LVS | clean | clean (main deck; extra rules not run) |
+| cells | about 32,000 (estimate) | 74,247, LANES = 2 (runs/first_synthesis.rst) |
+
+The project's own checks on the same layout: the scan shift simulation
+passes through all nine chains (eight of 1,323 or 1,324 flops on clk_core,
+one of 288 on clk_fab), the four-state simulation finds every control output
+known after reset on RTL and on the final netlist, the GDS has no TopMetal2
+shape, and the floorplan and scan check passes with the delay-cell tracer of
+commit e8ff107.
+
+The power figure, 84.5 mW at the typical corner, comes from the workload
+run's activity. The block is flat, so sign-off timing is already flat timing.
 
 ## Using it
 
-Required tools: the `signoff` command (the project's sign-off), OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, KLayout, Python 3 and
-the IHP SG13G2 kit in `$PDK_ROOT`. Synthesis, placement and routing,
-simulation and equivalence use the tools listed in `tools/README.rst`, which
-also says which tool runs each step.
+Required tools: the `signoff` command (the project's sign-off),
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator,
+KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. Synthesis,
+placement and routing, simulation and equivalence use the tools that
+`tools/README.rst` lists, with which tool runs each step.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: checks, bench, coverage, mutants, unit benches, flow through global placement, equivalence, early sign-off, floorplan checks |
-| `make bench` | the twelve testbench runs against the reference model's vectors |
-| `make unit` | the unit benches |
-| `make synth`, `gplace`, `place`, `cts`, `route`, `gds` | the layout flow by stage; each stage reruns when its inputs' content changes |
-| `make views` | hand-off views: netlist, SPEF, SDC, LEF and Liberty per corner |
+| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; model self-test; unit benches; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks |
+| `make bench`, `make unit` | the twelve testbench runs against the reference model's vectors; the unit benches |
+| `make synth`, `gplace`, `place`, `cts`, `route`, `gds` | the layout flow by stage; a stage reruns when its inputs' content changes |
+| `make views` | hand-off views in `build/views/`: netlist, SPEF, SDC, LEF and Liberty per corner, with the GDS in `build/final/` |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
-The build folder is `build/`. Generated vectors in `tests/cases/` come from
-`model/gen_cases.py`, and the solver ROM from `model/solver_program.py`.
+`build/` holds every result. The vectors in `tests/cases/` are generated by
+`model/gen_cases.py`, and the solver ROM by `model/solver_program.py`.
 
 ## Contents
 
@@ -56,11 +79,9 @@ The build folder is `build/`. Generated vectors in `tests/cases/` come from
 | `tb/`, `tests/` | top-level testbench, unit benches, scan and four-state benches, vectors |
 | `model/` | bit-exact reference model, case generator, solver program |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | layout settings and hooks: outline, pins, macros, power grid, scan, clock tree |
+| `flow/` | layout settings and hooks: outline, pins, macros, power grid, scan, clock tree, channels |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool-specific scripts and settings |
-
-The block is flat, so sign-off timing is already flat timing.
