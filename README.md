@@ -46,8 +46,12 @@ The project's own checks on the same layout: the scan shift simulation
 passes through all nine chains (eight of 1,323 or 1,324 flops on clk_core,
 one of 288 on clk_fab), the four-state simulation finds every control output
 known after reset on RTL and on the final netlist, the GDS has no TopMetal2
-shape, and the floorplan and scan check passes with the delay-cell tracer of
-commit e8ff107.
+shape and no TM2.bR spacing fault, the outline and pin-edge target check
+passes, the clock-tree slew check passes at every corner and mode (against
+the Liberty limits, since the SDC sets no clock-path limit), and the
+floorplan and scan check passes with the delay-cell tracer of commit
+e8ff107. The run's own copy of that check, older, stopped at the first hold
+delay cell of seven chains, so `make signoff` exited with an error there.
 
 The power figure, 84.5 mW at the typical corner, comes from the workload
 run's activity. The block is flat, so sign-off timing is already flat timing.
