@@ -41,29 +41,29 @@ The model also keeps, per RB, the intermediate values (h, R, R_avg and the
 solution) and, per read-out, the group's member subframes and sums. The case
 generator uses the read-outs to check LLR signs against the transmitted bits.
 
-Open points and the model's choice
-----------------------------------
+Points settled for the model
+----------------------------
 
-The documents do not settle the following points. The model makes the choice
-below, and the cases depend on it.
+These points were open when the model was written. They are now settled in
+the interface document, and the model and the RTL follow it.
 
 =============================================  =================================================
-Point                                          Model
+Point                                          Rule
 =============================================  =================================================
-fields of an early-close status word           mode, flags, group and sequence number of the new
-                                               subframe, first set, count = words read out
-first flag of any status word                  set when the descriptor's first flag (after the OR)
-                                               is set or no group was open once the subframe's
-                                               first RE was handled, for dropped subframes too
+fields of an early-close status word           mode and group of the closed group, first and last
+                                               zero, the closing subframe's sequence number,
+                                               count = words read out
+first flag of a status word                    set when the subframe started a group; zero for a
+                                               dropped subframe
 count of a dropped subframe's status word      zero, or the words read out when it has the
                                                read-out flag
 RE beats after a truncation by a count         discarded up to the beat with ``last`` or the next
                                                ``first``, and not counted as stray
-flags of a subframe truncated by a count       not ORed into the next descriptor (only a ``first``
-                                               RE passes them on)
+flags of a dropped subframe                    ORed into the next descriptor however the subframe
+                                               was truncated
 packet bytes with no packet open               counted once in BAD_PACKETS, then discarded up to
                                                the byte with ``last``
-address byte 0x10 to 0xFF                      absent: reads zero, writes ignored, error flag
+address byte 0x07 and 0x0D to 0xFF             absent: reads zero, writes ignored, error flag
 read of DIAG_LOAD (0x06)                       zero without the error flag (a write sets it)
 write that fails with P clear                  no response
 QPSK subframe added to 16QAM sums              bytes 2 and 3 add zero, and read-out words are
@@ -72,6 +72,12 @@ data REs out of symbol or subcarrier order     the model stops with an error, be
                                                from the (symbol, RB) table and the arrival rank
                                                then differ
 =============================================  =================================================
+
+The model is untimed, so it does not give the cycle of any output word. The
+testbench compares the outputs word by word in order and checks the port
+timing rules of the interface document, but not a cycle-by-cycle match with
+the model. Only the solver is cycle-exact against its program, in the unit
+bench. Cycle-exact port behaviour against the model is not yet verified.
 
 Test vectors
 ------------
