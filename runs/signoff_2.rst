@@ -76,3 +76,7 @@ chains; with the tracer of commit e8ff107, which follows delay cells, the same
 final DEF passes every item. The scan shift simulation, the four-state
 simulation, the TopMetal2 check, the clock-slew check and the target check
 are listed with their results in the README.
+
+A second whole run on the same layout and configuration, with ``--record``,
+wrote ``runs/signoff.csv`` and ended ``SIGNOFF OPEN narok_irc (not signed
+off): 28 passed; open: clocks``, with the same figures.

@@ -15,8 +15,10 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 whole sign-off run of stepping A from a clean checkout (runs/signoff_2.rst)
 ended `SIGNOFF FAIL` with 28 checks passed, `clocks` open (clock-pin slew at
 the typical corner on 12 pins) and `record` failed because no figures had been
-recorded yet. Stepping B, the diagonal-load ECO, has not been started. Open
-items stand in `signoff/pending`.
+recorded yet. A second whole run on the same layout with `--record` wrote
+`runs/signoff.csv` and ended `SIGNOFF OPEN`, with only `clocks` open.
+Stepping B, the diagonal-load ECO, has not been started. Open items stand in
+`signoff/pending`.
 
 ## Targets
 
