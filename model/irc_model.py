@@ -273,7 +273,8 @@ def execute(program, registers, defined):
 def solve_rb(r_entries, h, diag_load=0):
     """Weights, gain and exponent of one RB from its averaged covariance and channel."""
     program = solver_program()
-    diagonal = [r_entries[j][0] + diag_load for j in range(NUM_ANT)]
+    # stepping B's load saturates to the 32 bits of an averaged entry
+    diagonal = [sat(r_entries[j][0] + diag_load, 32) for j in range(NUM_ANT)]
     # the OR is taken over 33-bit two's complement words, as the load stage holds them
     bits = 0
     for value in diagonal:
