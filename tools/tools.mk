@@ -10,10 +10,16 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOOL_VERSIONS = { gatesyn --version; laypnr --version; eqcheck --version | head -1; }
 
 # Synthesis: gatesyn
-# $(call synthesize,FOLDER) writes FOLDER/narok_irc.synth.v and FOLDER/stages.
+# $(call synthesize,FOLDER[,FILES]) writes FOLDER/narok_irc.synth.v and FOLDER/stages, from FILES
+# if given (stepping B's patched copy) and from the design's RTL otherwise.
 synthesize = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) \
-  RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+  RTL_FILES="$(or $(2),$(RTL_FILES))" gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
+
+# $(call synthesize_delta,FOLDER,TOP,RTL,SDC) writes FOLDER/TOP.v, a netlist of an ECO's added logic
+# with the same libraries and cell choices.
+synthesize_delta = DELTA_TOP=$(2) DELTA_DIR=$(1) DELTA_RTL=$(3) DELTA_SDC=$(4) SYNTH_THREADS=$(THREADS) \
+  gatesyn tools/synth_delta.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # $(call count_units,FOLDER) builds once more with every module kept and prints cells and area by unit.
 count_units = SYNTH_BY_UNIT=1 $(synthesize) && python3 -B tools/unit_counts.py $(1)/cell_usage.rpt $(DESIGN) | tee $(1)/units.txt
@@ -42,6 +48,9 @@ write_views = VIEW_ODB=$(abspath $(1)) VIEW_SPEF=$(abspath $(2)) VIEW_CORNER=$(3
   || { tail -20 $(4)/views_$(3).log; exit 1; }
 
 # Equivalence: eqcheck, on a netlist against the RTL
-# $(call prove,FOLDER,NETLIST,STAGES) exits 0 only on a proof.
-prove = EQ_THREADS=$(THREADS) EQ_DESIGN=$(DESIGN) EQ_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" \
+# $(call prove,FOLDER,NETLIST,STAGES[,FILES]) exits 0 only on a proof, against FILES if given.
+prove = EQ_THREADS=$(THREADS) EQ_DESIGN=$(DESIGN) EQ_LIBS="$(SLOW_LIBS)" RTL_FILES="$(or $(4),$(RTL_FILES))" \
   tools/eqcheck.sh $(1) $(2) $(3)
+
+# Layout ECO: $(call layout_eco,SCRIPT,LOG) runs an ECO script on a routed database.
+layout_eco = $(layout_script) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
