@@ -147,6 +147,87 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).gds
 	done
 	test -s $@
 
+# Stepping B
+# The diagonal-load ECO. The frozen RTL is copied and patched, and the copy is synthesized with
+# stepping A's script and settings into the ECO's reference netlist.
+B_DIR := $(BUILD)/stepping_b
+B_STAMPS := $(B_DIR)/stamps
+B_PATCH := eco/stepping_b.patch
+B_DESIGN := eco/design_b.json
+B_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B_DESIGN)"))["files"]))')
+B_SYNTH_DIR := $(B_DIR)/synth
+B_SYNTH_NETLIST := $(B_SYNTH_DIR)/$(DESIGN).synth.v
+
+.PHONY: stepping-b-rtl stepping-b-synth eco eco-equivalence
+
+stepping-b-rtl: $(B_DIR)/applied.patch
+stepping-b-synth: $(B_SYNTH_NETLIST)
+
+$(B_STAMPS)/rtl.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(B_PATCH))
+
+# No fuzz, so that a patch whose context has changed fails instead of landing beside it.
+$(B_DIR)/applied.patch: $(B_STAMPS)/rtl.sha256
+	rm -rf $(B_DIR)/rtl
+	mkdir -p $(B_DIR)/rtl
+	cp $(RTL_FILES) $(B_DIR)/rtl/
+	patch -d $(B_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(B_PATCH)
+	cp $(B_PATCH) $@
+
+$(B_STAMPS)/synth.sha256: $(B_DIR)/applied.patch FORCE
+	$(call stamp,$(B_DESIGN) $(B_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(B_SYNTH_NETLIST): $(B_STAMPS)/synth.sha256
+	rm -rf $(B_SYNTH_DIR)
+	mkdir -p $(B_SYNTH_DIR)
+	$(call synthesize,$(B_SYNTH_DIR),$(B_RTL_FILES))
+	grep -h "FLOW-040" $(B_SYNTH_DIR)/synth.log || true
+
+# Layout ECO
+# The added logic is synthesized alone and built into stepping A's routed database by
+# flow/eco/stepping_b.tcl; the flow's finishing stages, under their own variant, then write the
+# final database, SPEF and GDS as they do for stepping A.
+B_DELTA_DIR := $(B_DIR)/delta
+B_DELTA := $(B_DELTA_DIR)/irc_stepping_b_delta.v
+B_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/stepping_b
+ORFS_B = $(subst FLOW_VARIANT=base,FLOW_VARIANT=stepping_b,$(ORFS))
+B_ECO_INPUTS = flow/eco/stepping_b.tcl flow/plan.tcl flow/route.tcl tools/tools.mk
+
+eco: $(B_DIR)/final/$(DESIGN).gds
+
+$(B_STAMPS)/delta.sha256: FORCE
+	$(call stamp,eco/irc_stepping_b_delta.sv eco/irc_stepping_b_delta.sdc tools/synth_delta.tcl tools/tools.mk)
+
+$(B_DELTA): $(B_STAMPS)/delta.sha256
+	rm -rf $(B_DELTA_DIR)
+	mkdir -p $(B_DELTA_DIR)
+	$(call synthesize_delta,$(B_DELTA_DIR),irc_stepping_b_delta,eco/irc_stepping_b_delta.sv,eco/irc_stepping_b_delta.sdc)
+	grep -h "FLOW-040" $(B_DELTA_DIR)/synth.log
+
+$(B_STAMPS)/eco.sha256: $(BUILD)/final/$(DESIGN).gds $(B_DELTA) $(B_SYNTH_NETLIST) FORCE
+	$(call stamp,$(RESULTS)/6_final.odb $(B_DELTA) $(B_SYNTH_NETLIST) $(B_ECO_INPUTS))
+
+$(B_RESULTS)/6_1_fill.odb: $(B_STAMPS)/eco.sha256
+	rm -rf $(B_RESULTS)
+	mkdir -p $(B_RESULTS)
+	ECO_START=$(RESULTS)/6_final.odb ECO_DELTA=$(abspath $(B_DELTA)) \
+	  ECO_REFERENCE=$(abspath $(B_SYNTH_NETLIST)) ECO_OUT=$@.new \
+	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="" \
+	  $(call layout_eco,flow/eco/stepping_b.tcl,$(B_DIR)/eco.log)
+	grep -h "^ECO:" $(B_DIR)/eco.log
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(B_RESULTS)/
+	mv $@.new $@
+
+$(B_DIR)/final/$(DESIGN).gds: $(B_RESULTS)/6_1_fill.odb
+	$(ORFS_B) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(@D)
+	$(call export_layout,$(B_RESULTS)/6_final.odb,$(B_DIR)/final/$(DESIGN).def,$(B_DIR)/final/$(DESIGN).v)
+	cp $(B_RESULTS)/6_final.gds $@
+
+# The ECO's final netlist against the patched RTL
+eco-equivalence: $(B_DIR)/final/$(DESIGN).gds
+	$(call prove,$(B_DIR)/equivalence,$(B_DIR)/final/$(DESIGN).v,$(B_SYNTH_DIR)/stages,$(B_RTL_FILES))
+
 # Sign-off
 # The whole run and the project's own checks; failures here are the next work, not CI's.
 signoff: gds views

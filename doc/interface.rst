@@ -154,8 +154,9 @@ Addr     Name            Type  Reset    Fields
                                         group identifier
 0x04     ALPHA           RW    0x00C0   bits 7:0: forgetting factor a = ALPHA / 256
 0x05     LLR_SCALE       RW    0x005A   bits 7:0: LLR scale, unsigned
-0x06     DIAG_LOAD       RES   0x0000   stepping A: reads zero, writes ignored
-                                        (stepping B: bits 7:0 diagonal load)
+0x06     DIAG_LOAD       RES   0x0000   stepping A: reserved, reads zero, writes
+                                        ignored. Stepping B: RW, bits 7:0: diagonal
+                                        load, 0 disables
 0x08     CRC_ERRORS      RO    0x0000   packets dropped for their frame check, saturating
 0x09     BAD_PACKETS     RO    0x0000   packets dropped for length or format, saturating
 0x0A     DROPPED         RO    0x0000   truncated subframes, saturating
@@ -166,7 +167,8 @@ Addr     Name            Type  Reset    Fields
 Addresses 0x07 and 0x0D to 0xFF are not present: they read as zero, writes
 are ignored, and the response has the error flag. Writes to RO registers and
 to DIAG_LOAD in stepping A are ignored and flagged as errors. A read of
-DIAG_LOAD returns zero without the error flag.
+DIAG_LOAD returns zero without the error flag in stepping A, and the register
+in stepping B (see Stepping B).
 
 Descriptor
 ~~~~~~~~~~
@@ -285,3 +287,27 @@ the third cycle. After a core reset the registers have their reset values, no
 subframe or group is open, the covariance average restarts, and the counters
 are zero. Each reset leaves the other domain untouched. In test mode the
 synchronizer is bypassed.
+
+Stepping B
+----------
+
+Stepping B adds diagonal loading. DIAG_LOAD becomes a read-write register,
+and the solver adds each subframe's DIAG_LOAD to the four diagonal entries of
+every RB's averaged covariance before it solves for the weights. With
+DIAG_LOAD at zero, its reset value, the LLRs and status words are exactly
+stepping A's. Nothing else changes at the ports.
+
+=========================  ===============================  ===============================
+Case                       Stepping A                       Stepping B
+=========================  ===============================  ===============================
+write to 0x06              ignored, error flag set          bits 7:0 stored, no error flag
+its response (P set)       0x0000 with the error flag       the new value, upper byte zero
+read of 0x06               0x0000, no error flag            DIAG_LOAD, no error flag
+LLRs                       as with DIAG_LOAD = 0            computed with the diagonal load
+=========================  ===============================  ===============================
+
+A write to DIAG_LOAD takes effect like any other configuration write: the
+descriptor takes the value at the first RE of each later subframe, and the
+subframe that is open keeps the value that it started with. The load applies
+to all six RBs of the subframe. The arithmetic is given in the specification
+(Narok-IRC specification, Stepping B).

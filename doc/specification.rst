@@ -154,7 +154,8 @@ Configuration
 descriptor register ``desc`` (``desc_t`` in ``irc_pkg``). On ``desc_latch``
 it loads the registers into ``desc``; if ``desc_truncate`` is high in the same
 cycle, the old ``rep_first`` and ``cov_restart`` are ORed into the new ones.
-In stepping A ``desc.diag_load`` is zero and DIAG_LOAD reads zero.
+In stepping A ``desc.diag_load`` is zero and DIAG_LOAD reads zero. Stepping B
+adds the register and its descriptor copy (see Stepping B).
 
 Pilot unit
 ----------
@@ -207,8 +208,9 @@ Load stage
 ~~~~~~~~~~
 
 Outside the loop, for RB b: the four diagonal entries are read, with
-``d_j = R_avg_jj.re + desc.diag_load`` as a 33-bit two's complement word
-(the addition is stepping B's; in stepping A diag_load is zero), then
+``d_j = sat_32(R_avg_jj.re + desc.diag_load)`` held as a 33-bit two's
+complement word (the addition is stepping B's; in stepping A diag_load is
+zero and d_j is the entry itself), then
 ``s = max(0, msb(d_0 | d_1 | d_2 | d_3) - 13)`` with the OR over those 33-bit
 words. A negative diagonal cannot come from the averager, and would give
 s = 19. Each of the ten entries is then written to the register file as
@@ -508,3 +510,60 @@ reason from a report, a review or a failing test. The outline that 52%
 starting utilization gives from the measured cell and macro area is
 2,517.48 x 1,678.32 um, or 4,225,137 um2 of die, which is the figure for a
 goal on ``die_area_um2``.
+
+Stepping B
+----------
+
+Stepping B adds diagonal loading. An 8-bit value from the new register
+DIAG_LOAD is added to each diagonal entry of R_avg as it enters the solver,
+and zero disables it. The change touches three modules and adds no port,
+no cycle and nothing in the other units.
+
+=======================  ===============================================================
+Module                   Change
+=======================  ===============================================================
+``irc_config``           DIAG_LOAD at 0x06, 8 bits, reset 0x00, written from bits 7:0
+                         of ``reg_wdata`` and read back in bits 7:0 of ``reg_rdata``.
+                         A descriptor register, loaded from it on ``desc_latch``,
+                         drives ``desc.diag_load``
+``irc_packet_parser``    addresses 1 to 6 are writable (stepping A: 1 to 5), so a write
+                         to 0x06 pulses ``reg_wr_en`` and has no error flag
+``irc_solver``           the load stage adds ``desc.diag_load`` to the real part of the
+                         four diagonal entries, saturating to 32 bits
+=======================  ===============================================================
+
+The descriptor takes DIAG_LOAD at a subframe's first RE, with the other
+fields, and holds it until the next subframe's first RE. The solver reads it
+from the descriptor register, so every RB of the subframe gets the same load,
+and a write during the subframe changes only later ones.
+
+The load stage forms ``d_j = sat_32(R_avg_jj.re + desc.diag_load)`` for the
+four diagonals, in both passes over them: for the exponent s and for the
+values written to the register file. The sum is a saturating 32-bit add of a
+non-negative 8-bit value, so only the positive bound 2^31 - 1 can be reached,
+and the result is sign-extended to the stage's 33 bits. Off-diagonal entries
+and imaginary parts pass unchanged. With a zero load d_j equals the entry,
+which is stepping A's arithmetic.
+
+The adder sits in the load stage, between the second capture register and
+the registers of the exponent and the shifted entry. The stage keeps its
+cycles and the program its schedule. Stepping A's routed layout has about
+3.8 ns of slack on this stage, which was kept for the adder.
+
+Delivery
+~~~~~~~~
+
+Stepping A's RTL stays frozen. The change is a patch to that RTL
+(``eco/stepping_b.patch``), which ``make stepping-b-rtl`` applies to a copy
+and ``make stepping-b-synth`` synthesizes with stepping A's script and
+settings. That netlist is the reference for the ECO. A layout ECO script then
+builds the change into stepping A's routed database, with these limits:
+
+* at most 300 instances are added or moved;
+* macros, pins and the clock tree stay fixed;
+* the 16 new flops (DIAG_LOAD and its descriptor copy) join existing ungated
+  leaves of the configuration registers and existing scan chains.
+
+Stepping B has its own sign-off configuration, ``signoff/narok_irc-b.toml``,
+with the same limits as stepping A, a frozen table against stepping A's
+routed layout and a goal on the instances added or moved.

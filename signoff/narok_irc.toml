@@ -3,7 +3,6 @@ include = "signoff/narok_irc.limits.toml"
 name = "$name"
 design = "design.json"
 
-# Stepping B is run as -D stepping=b -D name=narok_irc-b -D out=build/stepping_b
 [vars]
 stepping = "a"
 name = "narok_irc"

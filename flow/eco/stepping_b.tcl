@@ -1,0 +1,564 @@
+# Stepping B's diagonal load, built into stepping A's routed database
+# The added logic comes from the synthesized netlist of eco/irc_stepping_b_delta.sv. Its inputs
+# join stepping A's register outputs and the nets at the D pins of the registers whose next state
+# changes, its outputs take over those D pins and the loads of the solver's staged real part.
+# Existing cells stay where they are; macros, pins and the clock tree are not touched, and the new
+# flops go on clock leaves with room and into the nearest scan chain.
+
+source [file join [file dirname [info script]] .. plan.tcl]
+
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+  read_liberty $lib
+}
+
+# Routing set-up of the flow
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+source [file join [file dirname [info script]] .. route.tcl]
+
+remove_fillers
+global_route -start_incremental
+set start_insts {}
+foreach inst [$block getInsts] {
+  lappend start_insts $inst
+}
+
+# Registers by RTL name
+# Names in the database carry the register's cell type after a dollar sign and escaped brackets.
+array set register {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  set register([lindex [split $name \$] 0]) $inst
+}
+
+proc register_inst {name} {
+  global register
+  if {![info exists register($name)]} {
+    utl::error FLW 960 "No register $name in the start database"
+  }
+  return $register($name)
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 961 "[$inst getName]/$pin is unconnected"
+  }
+  return $net
+}
+
+proc q_net {name} {
+  return [pin_net [register_inst $name] Q]
+}
+
+proc d_net {name} {
+  return [pin_net [register_inst $name] D]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Boolean function of a cell's output, evaluated in Tcl
+proc cell_value {master values} {
+  set lib_cell [get_lib_cells */[$master getName]]
+  set function ""
+  foreach port [get_lib_pins -of_objects $lib_cell] {
+    if {[get_property $port direction] eq "output"} {
+      set function [get_property $port function]
+    }
+  }
+  set expression [string map {! "!" + " || " * " && " ^ " ^ "} $function]
+  foreach {pin value} $values {
+    set expression [regsub -all "\\m$pin\\M" $expression $value]
+  }
+  return [expr "$expression"]
+}
+
+# Net through buffers back to its source
+proc source_net {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
+# The accepted-packet strobe
+# Stepping A's netlist keeps no net of that name. It is the one input that the logic in front of
+# write_pulse and of respond_issue shares, and it must enter both as a term that forces the
+# register to 0, so that the net is the strobe's complement.
+proc input_nets {net} {
+  set driver [driver_of $net]
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set inputs [[$iterm getMTerm] getName] [source_net [$iterm getNet]]
+    }
+  }
+  return [list $inst $inputs]
+}
+
+proc kills_output {inst pin inputs} {
+  set others [lsearch -all -inline -not [dict keys $inputs] $pin]
+  set count [llength $others]
+  for {set code 0} {$code < (1 << $count)} {incr code} {
+    set values [list $pin 1]
+    for {set bit 0} {$bit < $count} {incr bit} {
+      lappend values [lindex $others $bit] [expr {($code >> $bit) & 1}]
+    }
+    if {[cell_value [$inst getMaster] $values]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+lassign [input_nets [d_net u_ingest.u_parser.write_pulse]] write_gate write_inputs
+lassign [input_nets [d_net u_ingest.u_parser.respond_issue]] respond_gate respond_inputs
+set shared {}
+dict for {pin net} $write_inputs {
+  dict for {other_pin other_net} $respond_inputs {
+    if {$net eq $other_net} {
+      lappend shared [list $pin $other_pin $net]
+    }
+  }
+}
+if {[llength $shared] != 1} {
+  utl::error FLW 962 "Expected one net shared by write_pulse's and respond_issue's logic, found [llength $shared]"
+}
+lassign [lindex $shared 0] write_pin respond_pin accept_n
+if {![kills_output $write_gate $write_pin $write_inputs] || ![kills_output $respond_gate $respond_pin $respond_inputs]} {
+  utl::error FLW 963 "[$accept_n getName] does not force write_pulse and respond_issue to 0"
+}
+puts "ECO: accepted-packet strobe is the complement of [$accept_n getName]"
+
+# Delta netlist
+set text [read [open $::env(ECO_DELTA)]]
+set cells {}
+foreach {- master name pins} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set connections {}
+  foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+    lappend connections $pin [string trim [string map {\\ ""} $net]]
+  }
+  lappend cells [list $master [string map {\\ ""} $name] $connections]
+}
+if {[regexp {\n\s*assign\s} $text]} {
+  utl::error FLW 964 "The delta netlist has assign statements, which this script does not build"
+}
+puts "ECO: [llength $cells] cells in the delta netlist"
+
+# Delta ports on the start database
+array set port_net {}
+set port_net(rst_n) [pin_net [register_inst u_config.latched_alpha\[0\]] RESET_B]
+set port_net(accept_n) $accept_n
+set port_net(control_format) [q_net u_ingest.u_parser.control_format\[0\]]
+foreach name {write_pulse respond_issue respond_late} {
+  set port_net($name) [q_net u_ingest.u_parser.$name]
+}
+set port_net(held_valid) [q_net u_demap.u_skid.held_valid]
+set port_net(desc_latch) [q_net u_ingest.desc_latch]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set port_net(address\[$bit\]) [q_net u_ingest.u_parser.address\[$bit\]]
+  set port_net(action_address\[$bit\]) [q_net u_ingest.u_parser.action_address\[$bit\]]
+  set port_net(action_wdata\[$bit\]) [q_net u_ingest.u_parser.action_wdata\[$bit\]]
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  set port_net(queue_count\[$bit\]) [q_net u_ingest.u_parser.queue_count\[$bit\]]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set port_net(staged_entry\[$bit\]) [q_net u_solver.staged_entry\[$bit\]]
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set port_net(staged_re\[$bit\]) [q_net u_solver.staged\[$bit\]]
+}
+
+# Changed registers: the old D net becomes the delta's input, a new net its output
+set retarget [list u_ingest.u_parser.write_pulse write_pulse_next u_ingest.u_parser.action_error action_error_next]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend retarget u_ingest.u_parser.queue_head\[$bit\] queue_head_next\[$bit\]
+  lappend retarget u_ingest.u_parser.queue_tail\[$bit\] queue_tail_next\[$bit\]
+}
+set new_d {}
+foreach {name output} $retarget {
+  set input [string map {_next _next_a} $output]
+  set port_net($input) [d_net $name]
+  set port_net($output) [odb::dbNet_create $block eco_b_$output]
+  lappend new_d [register_inst $name] $port_net($output)
+}
+
+# Loads of the staged real part, scan excepted, move to the loaded diagonal
+set moved_loads {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set staged $port_net(staged_re\[$bit\])
+  set port_net(diagonal_re\[$bit\]) [odb::dbNet_create $block eco_b_diagonal_re\[$bit\]]
+  foreach iterm [$staged getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      utl::error FLW 965 "[$staged getName] is buffered; the ECO moves only direct loads"
+    }
+    lappend moved_loads $iterm $port_net(diagonal_re\[$bit\])
+  }
+}
+
+# Register names of the reference netlist
+# The new flops take the names that the resynthesized RTL gives them, so that sign-off pairs them.
+set reference [read [open $::env(ECO_REFERENCE)]]
+array set flop_name {}
+foreach {- name} [regexp -all -inline {\n\s*sg13g2_dfrbpq_1\s+\\(u_config\.(?:diag_load|latched_diag_load)\[\d\]\$\S+)} $reference] {
+  set base [lindex [split $name \$] 0]
+  set flop_name([string range $base [string length u_config.] end]) $name
+}
+if {[array size flop_name] != 16} {
+  utl::error FLW 966 "Expected 16 diagonal-load registers in the reference netlist, found [array size flop_name]"
+}
+
+# Cells
+array set local_net {}
+proc delta_net {name} {
+  global port_net local_net block
+  if {[info exists port_net($name)]} {
+    return $port_net($name)
+  }
+  if {![info exists local_net($name)]} {
+    set local_net($name) [odb::dbNet_create $block eco_b_net_[array size local_net]]
+  }
+  return $local_net($name)
+}
+
+set scan_twin [dict create {*}$plan(scan_twin)]
+set new_insts {}
+set new_flops {}
+set index 0
+foreach cell $cells {
+  lassign $cell master name connections
+  if {[dict exists $scan_twin $master]} {
+    set base [lindex [split $name \$] 0]
+    if {![info exists flop_name($base)]} {
+      utl::error FLW 967 "Register $base has no name in the reference netlist"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] $flop_name($base)]
+    lappend new_flops $inst
+  } else {
+    set inst [odb::dbInst_create $block [$db findMaster $master] eco_b_cell_$index]
+    incr index
+  }
+  lappend new_insts $inst
+  foreach {pin net} $connections {
+    if {$pin eq "CLK"} {
+      continue
+    }
+    if {$pin eq "Q" && [dict exists $scan_twin $master]} {
+      set q [delta_net $net]
+      $q rename [string map {\\ ""} [lindex [split [$inst getName] \$] 0]]
+    }
+    [$inst findITerm $pin] connect [delta_net $net]
+  }
+}
+puts "ECO: [llength $new_insts] cells created, [llength $new_flops] of them flops"
+
+foreach {inst net} $new_d {
+  set d [$inst findITerm D]
+  $d disconnect
+  $d connect $net
+}
+foreach {iterm net} $moved_loads {
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "ECO: [expr {[llength $new_d] / 2}] D pins and [expr {[llength $moved_loads] / 2}] loads moved to new nets"
+
+# Places
+# Each new cell starts at the middle of the existing pins that it connects to; cells that reach
+# none take the middle of their new neighbours, over a few rounds.
+proc net_pins_centre {net skip} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $skip [$inst getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    incr count
+  }
+  return [list $x $y $count]
+}
+
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+array set place {}
+foreach inst $new_insts {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    # the reset and other wide nets say nothing of where a cell belongs
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    lassign [net_pins_centre $net $new_names] net_x net_y net_count
+    incr x $net_x
+    incr y $net_y
+    incr count $net_count
+  }
+  if {$count > 0} {
+    set place([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}] fixed]
+  }
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set name [$inst getName]
+    if {[info exists place($name)] && [lindex $place($name) 2] eq "fixed"} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name ne $name && [info exists place($other_name)]} {
+          incr x [lindex $place($other_name) 0]
+          incr y [lindex $place($other_name) 1]
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      set place($name) [list [expr {$x / $count}] [expr {$y / $count}] free]
+    }
+  }
+}
+
+# Clock leaves
+# A flop goes on the nearest leaf of the ungated clk_core tree that has fewer than eight sinks,
+# two at most on a leaf, since the tree was built with leaves of six for this purpose.
+proc ungated_core_leaf {net} {
+  set visited 0
+  while {$visited < 64} {
+    incr visited
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [pin_net $inst A]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  set only_flops 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set only_flops 0
+    }
+    incr sinks
+  }
+  if {$only_flops && $sinks > 0 && $sinks < 8 && [ungated_core_leaf $net]} {
+    lassign [net_pins_centre $net {}] x y count
+    lappend leaves [list $net $sinks [expr {$x / $count}] [expr {$y / $count}]]
+  }
+}
+puts "ECO: [llength $leaves] ungated clk_core leaves with room"
+
+# Leaves for the flops
+# A flop goes on the leaf nearest to its logic and sits among that leaf's registers, so that the
+# leaf's wires stay short; its data paths have several nanoseconds to spare.
+set used_leaf {}
+foreach flop $new_flops {
+  lassign $place([$flop getName]) x y
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < [llength $leaves]} {incr i} {
+    lassign [lindex $leaves $i] net sinks leaf_x leaf_y
+    if {$sinks >= 8 || [dict exists $used_leaf [$net getName]] && [dict get $used_leaf [$net getName]] >= 2} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 968 "No clock leaf with room for [$flop getName]"
+  }
+  lassign [lindex $leaves $best] net sinks leaf_x leaf_y
+  [$flop findITerm CLK] connect $net
+  dict incr used_leaf [$net getName]
+  lset leaves $best 1 [expr {$sinks + 1}]
+  set place([$flop getName]) [list $leaf_x $leaf_y fixed]
+  puts [format "ECO: %s on %s, %.0f um from its place" [$flop getName] [$net getName] [expr {$best_distance / double($micron)}]]
+}
+
+# Scan
+# The new flops join the chain in front of a register on the first flop's leaf, in the order of a
+# short path from there.
+set first_leaf [[[lindex $new_flops 0] findITerm CLK] getNet]
+set next_register ""
+foreach iterm [$first_leaf getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] && [$inst findITerm SCD] ne "NULL" && [lsearch -exact $new_flops $inst] < 0} {
+    set next_register $inst
+    break
+  }
+}
+if {$next_register eq ""} {
+  utl::error FLW 969 "No scan register on [$first_leaf getName]"
+}
+set scan_net [pin_net $next_register SCD]
+set scan_enable [pin_net $next_register SCE]
+lassign [[driver_of $scan_net] getAvgXY] - x y
+set remaining $new_flops
+set order {}
+while {[llength $remaining] > 0} {
+  set best 0
+  set best_distance -1
+  for {set i 0} {$i < [llength $remaining]} {incr i} {
+    lassign $place([[lindex $remaining $i] getName]) flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  set flop [lindex $remaining $best]
+  lappend order $flop
+  set remaining [lreplace $remaining $best $best]
+  lassign $place([$flop getName]) x y
+}
+[$next_register findITerm SCD] disconnect
+set previous $scan_net
+foreach flop $order {
+  [$flop findITerm SCD] connect $previous
+  [$flop findITerm SCE] connect $scan_enable
+  set previous [pin_net $flop Q]
+}
+[$next_register findITerm SCD] connect $previous
+puts "ECO: [llength $order] flops in the chain ahead of [$next_register getName]"
+
+# Placement
+# Start cells are locked, so the legalizer moves only new cells. A new cell inside a placement
+# region joins it, since the legalizer keeps non-members out.
+set regions {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region ne "NULL" && [$region getRegionType] eq "INCLUSIVE"} {
+    lappend regions $group [lindex [$region getBoundaries] 0]
+  }
+}
+foreach inst $new_insts {
+  lassign $place([$inst getName]) x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {group box} $regions {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      $group addInst $inst
+      break
+    }
+  }
+}
+set locked {}
+foreach inst $start_insts {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set moved 0
+foreach inst $new_insts {
+  lassign $place([$inst getName]) x y
+  lassign [$inst getLocation] placed_x placed_y
+  set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+puts [format "ECO: new cells legalized at most %.1f um from their places" [expr {$moved / double($micron)}]]
+
+# Routing of every net that changed
+set changed {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach {inst net} $new_d {
+  dict set changed [[[$inst findITerm D] getNet] getName] [[$inst findITerm D] getNet]
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  dict set changed [$port_net(staged_re\[$bit\]) getName] $port_net(staged_re\[$bit\])
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed] nets to route"
+global_connect
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+
+set added [expr {[llength [$block getInsts]] - [llength $start_insts]}]
+puts "ECO: [llength $new_insts] cells added ($added instances more, fill cells included)"
+write_db $::env(ECO_OUT)
