@@ -75,6 +75,92 @@ proc leaves_out_of_channels {} {
   return $moved
 }
 
+# The legalizer keeps every cell out of a region that it is not a member of, so the clock buffers
+# that the tree builder puts among a fenced unit's registers are pushed to the fence's edge. In the
+# demapper that left leaves up to 400 um from their registers. A clock buffer whose loads all
+# belong to one region joins it, at the middle of its loads, and the passes go on up the tree
+# until no buffer joins.
+proc buffers_into_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set pass_joined 1
+  while {$pass_joined > 0} {
+    set pass_joined 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [llength $loads] == 0 || [$driver getGroup] ne "NULL"
+          || [$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      set group ""
+      set x 0
+      set y 0
+      foreach load $loads {
+        set load_group [[$load getInst] getGroup]
+        if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+          set group ""
+          break
+        }
+        set group $load_group
+        lassign [$load getAvgXY] - load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      if {$group eq ""} {
+        continue
+      }
+      $group addInst $driver
+      $driver setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      incr pass_joined
+    }
+    incr joined $pass_joined
+  }
+  return $joined
+}
+
+# A repair buffer on an SRAM output that placement made while the channels were closed stands
+# outside the channel, up to 250 um from the pin, which leaves the read data pin over its load
+# limit. With the channels open, such a buffer goes back to its pin.
+proc buffers_to_macro_pins {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set buffer [$load getInst]
+        if {$buffer eq $inst || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        lassign [$load getAvgXY] - load_x load_y
+        if {abs($pin_x - $load_x) + abs($pin_y - $load_y) > 50 * [$block getDbUnitsPerMicron]} {
+          $buffer setLocation $pin_x $pin_y
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}
+
 proc close_channels {} {
   set block [ord::get_db_block]
   set property [odb::dbStringProperty_find $block channels]

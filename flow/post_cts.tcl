@@ -1,6 +1,8 @@
 # Clock leaves that the channels drew away from their registers
 source [file join [file dirname [info script]] channels.tcl]
+puts "Regions: [buffers_into_regions] clock buffers joined the region of their loads"
 puts "Channels: [leaves_out_of_channels] clock leaves moved back to their registers"
+puts "Channels: [buffers_to_macro_pins] SRAM output buffers moved back to their pins"
 detailed_placement
 
 # Port budgets count from the built tree, so the constraints are read again before repair
