@@ -10,7 +10,7 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/CORNER.spef
 FLOW_SPEF := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
 FINAL_SPEF ?= $(if $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef),$(SIGNOFF_SPEF),$(FLOW_SPEF))
 
-.PHONY: checks check-scan check-four-state check-tm2 check-clock-slew check-targets
+.PHONY: checks checks-b check-scan check-four-state check-tm2 check-clock-slew check-targets
 
 checks: check-scan check-four-state check-tm2 check-clock-slew check-targets
 
@@ -30,3 +30,16 @@ check-clock-slew:
 
 check-targets:
 	python3 scripts/check_targets.py $(FINAL).gds $(FINAL).def --limits signoff/$(DESIGN).limits.toml
+
+# Stepping B's layout, with its own extraction; the four-state run is on its final netlist
+B_FINAL := $(BUILD)/stepping_b/final/$(DESIGN)
+B_SPEF := $(BUILD)/signoff/$(DESIGN)-b/parasitics/CORNER.spef
+B_FLOW_SPEF := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/stepping_b/6_final.spef
+B_CHECKS := FINAL=$(B_FINAL) CHECKS_DIR=$(BUILD)/stepping_b/checks \
+  FINAL_SPEF=$(if $(wildcard $(BUILD)/signoff/$(DESIGN)-b/parasitics/*.spef),$(B_SPEF),$(B_FLOW_SPEF))
+
+checks-b:
+	@status=0; \
+	$(MAKE) --no-print-directory $(B_CHECKS) check-scan check-tm2 check-clock-slew check-targets || status=1; \
+	bash scripts/four_state_sim.sh $(B_FINAL).v $(BUILD)/stepping_b/checks/four_state_final || status=1; \
+	exit $$status
