@@ -380,6 +380,123 @@ The target is 2,800 cycles from the handshake of a subframe's last RE to the
 handshake of its status word. The read-out starts only after the
 accumulation pass, so it never overtakes it.
 
+Port timing
+-----------
+
+The ports follow a fixed schedule, so that the testbench can compare every
+cycle with the cycle model (``model/irc_cycle.py``). Cycle k is the k-th
+``clk_core`` edge. The rules below are those that decide when a beat is
+taken and when an output word appears. Everything not listed, such as the
+lanes' internal stages, only delays a result by a fixed number of cycles.
+
+Resets and gates
+~~~~~~~~~~~~~~~~
+
+After ``rst_core_n`` is released the synchronizer holds the block in reset
+for two more edges, and the registers first change at the third. A gated
+unit takes an edge only in a cycle where its gate enable (see Clock gating)
+is high, and a register behind a closed gate keeps its value. This is
+visible once: the pilot unit's ready is low after a reset and rises only
+when ``sf_valid`` opens its gate, so the first subframe after a core reset
+starts one cycle later than the ones after it.
+
+Input buffer and framing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside reset, ``smp_ready`` is low in a cycle exactly when the edge before it
+left two beats in the input buffer. The beat at the head of the buffer leaves
+it in the same cycle, except in the cases below.
+
+=======================  ==========================================================
+Head beat                Waits while
+=======================  ==========================================================
+packet's last byte       the response queue, counted with the responses that the
+                         parser has decided but not yet queued, holds two
+RE with ``first``        a subframe is open (the beat truncates it in this cycle and
+                         can leave in the next), the lanes have not finished the
+                         last complete subframe (the hold-off ends in the cycle after
+                         ``lanes_sf_done``), or the event queue and its two request
+                         stages hold more than two events
+=======================  ==========================================================
+
+===========================================  =========================================
+In cycle t                                   Effect
+===========================================  =========================================
+a first RE leaves the buffer                 descriptor latched at edge t+1
+a first RE leaves the buffer, or the open    event pushed at edge t+2, with the
+subframe is dropped (by a first RE at the    descriptor as it stands in cycle t+2
+head or by an RE that overflows its RB)
+the last RE of a complete subframe leaves    ``sf_valid`` from cycle t+1
+a good read's last byte leaves               response queued at edge t+1, with the
+                                             register or counter as it is in cycle t+1
+a good write's last byte leaves              register written at edge t+1, and with P
+                                             set the response queued at edge t+2 with
+                                             the value as it is in cycle t+2 (at t+1
+                                             for a write that fails)
+===========================================  =========================================
+
+Units
+~~~~~
+
+Reads of the RE buffer are granted to the lanes first, then the pilot unit,
+and to neither in the cycle after an RE is stored. Data return three cycles after
+the grant, and two cycles after a grant on the covariance and weights
+memories. The per-RB schedule of each unit, for an RB with P pilots in W =
+ceil(P/2) words and n data REs:
+
+=============  =====================================================================
+Unit           Schedule
+=============  =====================================================================
+pilot unit     Sum pass: W reads from the RB's top word down, one a granted cycle.
+               h: eight values through the scaling multiplier, one a cycle, from the
+               second cycle after the last word arrives, but not before the previous
+               RB's accumulators have drained. MAC pass: the words again, the first
+               fetched during h and each next one as a word enters the MACs, eight
+               MAC steps a word. The next RB's sum pass follows as soon as the last
+               word has entered the MACs. Drain: once the MACs are idle and the
+               output buffer is empty, 16 values through the multiplier, one a
+               cycle, and the RB is offered two cycles after the last
+averager       Starts in a cycle where it is idle and the pilot unit offers an RB,
+               uses the memory port in the next 20 cycles, then hands the RB on (and
+               frees the pilot unit's buffer) in the first cycle after them where
+               its own output register is empty. A solver read is granted in a cycle
+               after one in which the averager was neither starting nor in its first
+               19 busy cycles
+solver         Idle for at least one cycle between RBs. Load: 14 reads, one a
+               granted cycle, and the program's first word issues six cycles after
+               the last grant. Run: the program's 69 words, one a cycle. Store:
+               three cycles. The RB is then offered from the next cycle, or once the
+               lanes have taken the one before. A weights read is refused in the
+               three cycles after the store cycles
+lanes          Take an RB in a cycle where they are idle. With n = 0 the RB is
+               skipped (after RB 5 the end marker follows at once). Otherwise the
+               three weight words are read one a cycle and the RB starts once the
+               third has arrived, while its RE words (two data REs each) are
+               fetched, at most three buffered or in flight, and the positions are
+               walked at most one ahead, one step a cycle: a step for each data RE
+               and one for each symbol without data REs before the RB's last. An RE
+               issues ceil(4 / LANES) passes, one a cycle, once its word and
+               position are ready, and is in the output register four cycles after
+               its last pass. The whole pipeline halts while the output register is
+               refused. After RB 5 the end marker is issued and ``lanes_sf_done``
+               pulses one cycle later
+demapper       Events are taken while idle, and a drop also while the subframe it
+               ends is still accepting REs. REs pass a two-entry input buffer and
+               five stages and reach the banks in the sixth cycle after they are
+               accepted. An added RE stalls the stages for a cycle when the RE three
+               bank steps ahead writes the same bank in that cycle. The end marker
+               completes three cycles after it reaches the banks, and the status
+               word or the read-out follows. The read-out reads one word a cycle
+               while the words in flight and in its four-entry queue leave room, and
+               data return three cycles after each read
+output         The output register loads in a cycle where it is empty or taken, with
+               a waiting response first, then the spare entry, then the demapper's
+               stream. A response queued at edge q is in the holding register from
+               cycle q+2 and on the port from cycle q+3 at the earliest, so a read
+               whose last byte is taken into an empty input buffer at edge h is
+               presented from cycle h+5
+=============  =====================================================================
+
 Timing budgets
 --------------
 

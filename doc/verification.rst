@@ -1,14 +1,17 @@
 Narok-IRC verification
 ======================
 
-The block is checked against a bit-exact reference model, ``model/irc_model.py``,
-written in Python from the interface document (Narok-IRC interface) and the
-specification (Narok-IRC specification) without reference to the RTL. The
-model generates the expected output of every testbench case, and the
-self-checking top-level testbench compares the block's output with it word
-for word. The model is untimed. It takes the accepted input beats in order
-and returns two ordered streams, the LLR and status words and the responses.
-The order between the two streams is free, so they are compared separately.
+The block is checked against a reference model in two parts. The bit-exact
+model, ``model/irc_model.py``, was written in Python from the interface
+document (Narok-IRC interface) and the specification (Narok-IRC
+specification) without reference to the RTL. It is untimed: it takes the
+accepted input beats in order and returns the LLR and status words and the
+responses as two ordered streams. The cycle model, ``model/irc_cycle.py``,
+runs the same datapath functions under the port timing of the
+specification and gives every port value in every ``clk_core`` cycle. The
+case generator runs each case on the cycle model and writes the exact
+stimulus and the expected trace, and the self-checking top-level testbench
+compares the block with that trace in every cycle.
 
 Reference model
 ---------------
@@ -34,12 +37,47 @@ It issues one instruction a cycle and writes each result two cycles later,
 as the hardware does, and it stops with an error when an instruction reads
 the register written by the one before it, or a register that was neither
 loaded nor written for the current RB. ``LANES`` does not change any value,
-so the model has no such parameter. ``IrcModel("b")`` models stepping B, in
+so the untimed model has no such parameter. ``IrcModel("b")`` models stepping B, in
 which DIAG_LOAD is writable and is added to the diagonal at the load stage.
 
 The model also keeps, per RB, the intermediate values (h, R, R_avg and the
 solution) and, per read-out, the group's member subframes and sums. The case
 generator uses the read-outs to check LLR signs against the transmitted bits.
+
+Cycle model
+-----------
+
+``CycleModel(stepping, lanes)`` holds one object per unit (ingest with the
+input buffer, parser, RE buffer and event queue, pilot unit, averager,
+solver, lanes, demapper and output buffer). ``outputs(rst_core_n)`` gives
+``smp_ready``, ``llr_valid``, ``llr_tag`` and ``llr_data`` as the next edge
+samples them, and ``edge(...)`` applies that edge with the inputs it samples.
+In each cycle every unit first shows its registered hand-off signals, then
+all units take the edge, and a gated unit only while its gate is open. The
+control of each unit follows the Port timing section of the specification,
+and the values come from ``pilot_rb``, ``average_rb``, ``solve_rb``,
+``combine_re``, ``llr_values`` and the accumulation functions of the
+untimed model, taken per RB or per RE where the unit produces them.
+``LANES`` is a parameter, 2 as in the design. The testbench runs only the
+design's value, and a copy of it built once with ``LANES`` at 3 (``workload``
+and ``banks``) and at 4 (six of the cases) agreed with the model in every
+cycle too. ``FabricPipe`` models the two ``clk_fab`` stages, which the
+testbench checks on every ``clk_fab`` edge with its own copy of them.
+
+The specification left most of this timing open, because the untimed model
+did not need it. Those points were settled from the RTL and written into the
+Port timing section, and the cycle model follows that section. The cycle
+comparison therefore catches any change of the schedule, and a fault that
+the RTL and that section share is left to the untimed model, which checks
+every word of every case, and to the port checks below.
+
+A core reset returns the cycle model to its reset state at the assertion,
+with the memories kept, as the block does. The design's state before its
+first reset is random in the netlist runs, so the testbench compares from
+the third edge of the power-on reset, which is when the asynchronous clear
+has reached both ports. A reset in mid-traffic needs no such exception: the
+model follows the block up to the assertion and from the reset state after
+it.
 
 Points settled for the model
 ----------------------------
@@ -73,61 +111,69 @@ data REs out of symbol or subcarrier order     the model stops with an error, be
                                                then differ
 =============================================  =================================================
 
-The model is untimed, so it does not give the cycle of any output word. The
-testbench compares the outputs word by word in order and checks the port
-timing rules of the interface document, but not a cycle-by-cycle match with
-the model. Only the solver is cycle-exact against its program, in the unit
-bench. Cycle-exact port behaviour against the model is not yet verified.
-
 Test vectors
 ------------
 
-``model/gen_cases.py`` writes one folder per case under ``tests/cases``, each
-with ``in.hex``, ``out.hex`` and ``rsp.hex``. Every file starts with a ``//``
-line saying that it is generated, which ``$readmemh`` skips. The generator
-uses fixed seeds, so a rerun gives the same files. The expected words depend
-on ``model/solver_program.py``, so the cases must be regenerated after any
-change to the microcode. ``python3 model/gen_cases.py`` writes all of them,
-and with case names as arguments it writes only those.
+``model/gen_cases.py`` writes one folder per case under ``tests/cases``.
+The generator builds each case as a program of beats, resets, pauses and
+drain points, feeds the beats to the untimed model, and then runs the
+program on the cycle model one edge at a time, in the testbench's order of
+waits. A pause or drain point is thereby turned into exact ``llr_ready``
+values and idle counts. The timed run must hand over the untimed model's
+words in order, with at most a prefix of them before each core reset, or
+the generator stops. Random input gaps and ``llr_ready`` back-pressure are
+drawn here from the case's seed, so a rerun gives the same files. The
+expected words depend on ``model/solver_program.py``, so the cases must be
+regenerated after any change to the microcode. ``python3 model/gen_cases.py``
+writes all of them, and with case names as arguments it writes only those.
+Every file starts with a ``//`` line saying that it is generated, which
+``$readmemh`` skips.
 
-``in.hex`` has one 128-bit word a line: ctl in bits 127 to 112, zero in bit
-111, ``smp_tag`` in bits 110 to 96 and ``smp_data`` in bits 95 to 0. A ctl
-value from 0x0000 to 0xFFEF is the number of idle cycles (``smp_valid``
-low) before the beat. The other values carry their arguments in the data
-bits, with a zero tag:
+=============  =========================================================================
+File           Content
+=============  =========================================================================
+``in.hex``     the program, one 128-bit word a line (below)
+``ready.hex``  ``llr_ready`` in each cycle, 32 cycles a 32-bit word, cycle 32i + j in
+               bit j of line i
+``smp.hex``    the cycles where ``smp_ready`` changes: the new value in bit 31 and the
+               cycle in bits 30 to 0
+``out.hex``    one 104-bit line per word presented on the LLR port: its first cycle in
+               bits 103 to 72, its last cycle in bits 71 to 40, bit 39 set when it is
+               taken in its last cycle (clear when a core reset removes it),
+               ``llr_tag`` in bits 34 to 32 and ``llr_data`` in bits 31 to 0. A line
+               with bit 38 marks a core reset at its first cycle, and the last line,
+               with bit 37, gives the trace's last cycle
+=============  =========================================================================
+
+``in.hex`` has ctl in bits 127 to 112, zero in bit 111, ``smp_tag`` in bits
+110 to 96 and ``smp_data`` in bits 95 to 0. A ctl value from 0x0000 to
+0xFFEF is the number of idle cycles (``smp_valid`` low) after the previous
+beat is taken, or after the previous reset, before the beat is presented;
+the beat is then held until it is taken. The other values carry their
+arguments in the data bits, with a zero tag:
 
 ======  ====================================================================
 ctl     Action
 ======  ====================================================================
-0xFFFF  end of the stream
-0xFFFE  core reset: once every earlier beat is accepted, wait data[31:16]
-        ``clk_core`` cycles, then hold ``rst_core_n`` low for data[15:0]
-        cycles (at least 3)
-0xFFFD  fabric reset: as 0xFFFE, in ``clk_fab`` cycles on ``rst_fab_n``.
-        The model ignores it.
+0xFFFF  end of the program
+0xFFFE  core reset: wait data[31:16] ``clk_core`` cycles, then hold
+        ``rst_core_n`` low for data[15:0] cycles (at least 3)
+0xFFFD  fabric reset: as 0xFFFE, in ``clk_fab`` cycles on ``rst_fab_n``,
+        beside the sample stream. The model ignores it
 0xFFFA  both resets together, counted in ``clk_core`` cycles, with
         ``rst_fab_n`` low for at least as long and over at least one
         ``clk_fab`` edge
-0xFFFC  hold ``llr_ready`` low for data[15:0] ``clk_core`` cycles from now,
-        while beats continue. The model ignores it.
-0xFFFB  drain: present no further beat until every expected word listed
-        before the matching drain marker has arrived
 ======  ====================================================================
 
-``out.hex`` holds the expected LLR and status words and ``rsp.hex`` the
-expected responses, one 36-bit word a line: a marker flag in bit 35,
-``llr_tag`` in bits 34 to 32 (zero in ``rsp.hex``) and the word in bits 31
-to 0. Three marker lines appear in both files:
+Cycle k is the k-th ``clk_core`` edge of the run. ``rst_core_n`` is low at
+edges 0 to 5, and the first beat can be taken at edge 9.
 
-===========  ================================================================
-Marker       Meaning
-===========  ================================================================
-0x800000001  core reset. The words before it are those expected without the
-             reset, and the block may have sent only a prefix of them. The
-             words after it come from after the reset.
-0x800000002  drain point, matching a 0xFFFB input line
-0xFFFFFFFFF  end
-===========  ================================================================
+Stepping B's cases are in ``tests/cases/stepping_b``, written by the same
+generator from ``IrcModel("b")`` and ``CycleModel("b")``, and a run selects
+them with ``+cases=tests/cases/stepping_b/``. Stepping B has the same port
+timing, so its programs and ``llr_ready`` values are those of stepping A.
+The generator then leaves out its ``in.hex`` and ``ready.hex``, and the
+testbench reads them from the stepping A folder of the same case.
 
 Signals
 -------
@@ -155,8 +201,9 @@ down.
 Cases
 -----
 
-Each case is one testbench run (``+test=<case>``). The testbench adds
-random input gaps and ``llr_ready`` back-pressure where the case allows it.
+Each case is one testbench run (``+test=<case>``). Every case but
+``workload`` and ``groups`` has random input gaps, and every case but
+``workload`` has random ``llr_ready`` back-pressure.
 
 ================  ========================================================  =======
 Case              Content                                                   Review
@@ -171,7 +218,12 @@ Case              Content                                                   Revi
                   checks, wrong lengths, unnumbered frames, a first byte
                   in an open packet, bytes with no packet open, overlong
                   packets, stray RE beats, and writes between the REs of a
-                  subframe that change only the next subframe
+                  subframe that change only the next subframe. Then
+                  DIAG_LOAD is written with poll, read back, changed
+                  inside a subframe and cleared, over a group of three
+                  subframes. Stepping A must ignore and flag the writes,
+                  and stepping B must apply them (its generator checks
+                  that the load changes the solutions)
 ``truncate``      700 REs then a full subframe, a 25th pilot in RB 3, a     R3
                   dropped first repetition whose restart reaches the next
                   subframe, a dropped last repetition that reads out its
@@ -207,15 +259,24 @@ Case              Content                                                   Revi
 ================  ========================================================  =======
 
 The pauses in ``groups`` and ``backpressure`` are placed by input position
-and idle cycles, so where they fall in the read-out depends on the block's
-timing. The expected words do not.
+and idle cycles. The generator fixes the cycles where they fall, and the
+trace checks that the block agrees.
 
 Port checks
 -----------
 
-Besides the word-for-word comparison, the testbench checks the port rules
-of the interface document in every run. It sees only the ports, so where the
-interface gives no latency the check allows the bound in the table below.
+In every cycle from the third edge on, the testbench compares
+``smp_ready`` and ``llr_valid`` with the trace, and ``llr_tag`` and
+``llr_data`` whenever a word is expected. It prints the first mismatch with
+its cycle, the expected and the seen value, and a run passes only if every
+cycle agrees, every input line has been used and every expected word has
+been taken by the trace's last cycle. Each run has two watchdogs: the trace's
+last cycle plus 1,000, and 20,000 cycles without a transfer.
+
+Besides the trace, the testbench checks the port rules of the interface
+document in every run. These checks take only which subframes complete from
+the expected status words, and nothing else from the model. Where the
+interface gives no latency they allow the bound in the table below.
 
 =============================  ==============================================================
 Check                          Rule and the bound it allows
@@ -240,10 +301,10 @@ response order                 Once a response waits, at most the word being pre
                                owes a response
 stalled words                  ``llr_data`` and ``llr_tag`` hold while ``llr_valid`` is high and
                                ``llr_ready`` low. Every run must stall a presented word at least
-                               once. Runs without random back-pressure (``workload``) hold
-                               ``llr_ready`` low for two cycles at the first response and the
-                               first status word without a read-out, which leaves the
-                               throughput figure unchanged
+                               once. For the run without random back-pressure (``workload``)
+                               the generator holds ``llr_ready`` low for two cycles at the
+                               first response and the first status word without a read-out,
+                               which leaves the throughput figure unchanged
 =============================  ==============================================================
 
 Surviving mutants
@@ -290,7 +351,7 @@ any input, for the reason given with each.
   data registers of empty stages and the address pins of deselected
   macros, which nothing reads before a valid access loads them again.
 
-``rtl/irc_ingest.sv``, line 454, ``parser_bad_packets != 2'd0`` stuck at 1
+``rtl/irc_ingest.sv``, line 465, ``parser_bad_packets != 2'd0`` stuck at 1
   The counter is then written in every cycle. When no packet is dropped the
   value written is ``bad_packets + 0``, and the saturation test
   ``bad_packets > 16'hFFFF - 0`` is false, so it keeps its value.
@@ -317,15 +378,19 @@ any input, for the reason given with each.
 Model self-test
 ---------------
 
-``python3 model/test_model.py`` (or pytest on ``model``) checks the model on
-its own. It covers the CRC-16/X-25 check value 0x906E, the seed table
+``python3 model/test_model.py`` (or pytest on ``model``) checks the models on
+their own. It covers the CRC-16/X-25 check value 0x906E, the seed table
 against the microcode's, the solver against a floating-point solution of
 R w = h, hand-worked values of the pilot unit, averager, lanes and demapper,
 the interpreter's hazard check, status-word fields through truncation,
 early close and a dropped last repetition, accumulation with the high-water
 mark and 8-bit saturation, packets and counters, a core reset, the restart
 flag of a dropped first repetition, stepping B's register, and LLR signs on
-an ideal channel.
+an ideal channel. For the cycle model it checks the release of a core reset,
+the latency of a read and of a polled write to the port, the words against
+the untimed model with and without gaps and back-pressure and across a
+reset, the same words at four lanes as at two, and the fabric stages. It
+also regenerates every case and fails if a file in ``tests/cases`` differs.
 
 The solver test uses covariances whose Cholesky pivots are at least 1/4 and
 whose weights stay below 2, so nothing saturates. The weights must be within

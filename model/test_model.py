@@ -8,6 +8,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases
+import irc_cycle
 import irc_model as model
 
 
@@ -327,6 +328,98 @@ def test_dropped_first_restarts_average():
     feed(fresh, beats[1])
     assert run(True) == llr_words(fresh.out)
     assert run(False) != llr_words(fresh.out)
+
+
+# Cycle model
+
+def tiny_case(seed, gaps, backpressure, lanes=2):
+    """Packets and two short subframes under random gaps and back-pressure, with a core reset between."""
+    case = gen_cases.Case("tiny", seed, gaps=gaps, backpressure=backpressure)
+    case.configure(mode=1, repetition=gen_cases.REP_FIRST_RESTART)
+    case.beats(tiny_subframe(5))
+    case.read(model.REG_SUBFRAMES)
+    case.configure(repetition=gen_cases.REP_LAST)
+    case.beats(tiny_subframe(9))
+    case.write(model.REG_ALPHA, 0x40, poll=True)
+    case.core_reset(wait=30)
+    case.read(model.REG_ALPHA, idle=0)
+    case.beats(tiny_subframe(3))
+    return case
+
+
+def run_timeline(case, lanes=2):
+    previous = gen_cases.LANES
+    gen_cases.LANES = lanes
+    try:
+        return case.run()
+    finally:
+        gen_cases.LANES = previous
+
+
+def test_cycle_model_against_untimed():
+    # Timeline.check fails unless each stream is the untimed model's, with a prefix before the reset
+    for seed, gaps, backpressure in ((1, False, False), (2, True, True), (3, True, False)):
+        timeline = run_timeline(tiny_case(seed, gaps, backpressure))
+        assert len(timeline.resets) == 1
+        stalled = [word for word in timeline.words if word[1] > word[0]]
+        assert stalled if backpressure else len(stalled) == 2
+
+
+def test_cycle_reset_release():
+    cycle_model = irc_cycle.CycleModel()
+    seen = []
+    for cycle in range(12):
+        rst_core_n = cycle >= 6
+        smp_ready, llr_valid, _, _ = cycle_model.outputs(rst_core_n)
+        seen.append((smp_ready, llr_valid))
+        cycle_model.edge(rst_core_n, False, 0, 0, True)
+    # Low through the reset and the two synchronizer edges after it, ready in the third cycle
+    assert seen[:9] == [(False, False)] * 9
+    assert seen[9:] == [(True, False)] * 3
+
+
+def test_cycle_response_latency():
+    # A read is presented five cycles after the handshake of its last byte, a polled write one later
+    for frame, latency in ((gen_cases.read_frame(model.REG_ID), 5),
+                           (gen_cases.write_frame(model.REG_MODE, 1, poll=True), 6)):
+        case = gen_cases.Case("latency", 1, gaps=False, backpressure=False)
+        case.packet(frame)
+        timeline = run_timeline(case)
+        last_byte = timeline.accepted[-1][0]
+        responses = [word for word in timeline.words if word[3] == irc_cycle.TAG_RESPONSE]
+        assert len(responses) == 1 and responses[0][0] - last_byte == latency
+
+
+def test_cycle_lanes_parameter():
+    # The same words at any LANES, and the last read-out word earlier with four lanes than with two
+    rng = np.random.default_rng(5)
+    link = gen_cases.Link(rng)
+    bits = gen_cases.group_bits(rng, 3)
+    beats = gen_cases.subframe_beats(link, bits, True, gen_cases.layout())
+    timelines = []
+    for lanes in (2, 4):
+        case = gen_cases.Case("lanes", 5, gaps=False, backpressure=False)
+        case.configure(mode=1)
+        case.beats(beats)
+        timelines.append(run_timeline(case, lanes))
+    two, four = timelines
+    assert [word[3:] for word in two.words] == [word[3:] for word in four.words]
+    assert four.words[-2][1] < two.words[-2][1]
+    try:
+        irc_cycle.CycleModel(lanes=5)
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError("LANES = 5 accepted")
+
+
+def test_fabric_pipe():
+    pipe = irc_cycle.FabricPipe()
+    resets = {3, 4, 9}
+    out = [pipe.edge(edge not in resets, 100 + edge) for edge in range(14)]
+    # After each edge the output holds the input of the edge before, zero while a reset clears
+    # either stage, and the first beat after a release is kept
+    assert out == [0, 100, 101, 0, 0, 0, 105, 106, 107, 0, 0, 110, 111, 112]
 
 
 # Generated cases
