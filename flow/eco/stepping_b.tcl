@@ -260,7 +260,8 @@ foreach cell $cells {
     if {![info exists flop_name($base)]} {
       utl::error FLW 967 "Register $base has no name in the reference netlist"
     }
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] $flop_name($base)]
+    # the database escapes the brackets of bit-blasted names, as stepping A's registers show
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] [string map {[ \\[ ] \\]} $flop_name($base)]]
     lappend new_flops $inst
   } else {
     set inst [odb::dbInst_create $block [$db findMaster $master] eco_b_cell_$index]
@@ -273,7 +274,7 @@ foreach cell $cells {
     }
     if {$pin eq "Q" && [dict exists $scan_twin $master]} {
       set q [delta_net $net]
-      $q rename [string map {\\ ""} [lindex [split [$inst getName] \$] 0]]
+      $q rename [lindex [split [$inst getName] \$] 0]
     }
     [$inst findITerm $pin] connect [delta_net $net]
   }
@@ -292,8 +293,9 @@ foreach {iterm net} $moved_loads {
 puts "ECO: [expr {[llength $new_d] / 2}] D pins and [expr {[llength $moved_loads] / 2}] loads moved to new nets"
 
 # Places
-# Each new cell starts at the middle of the existing pins that it connects to; cells that reach
-# none take the middle of their new neighbours, over a few rounds.
+# Each new cell goes to the middle of the pins that it connects to, existing ones fixed and new
+# ones where the previous round put them, over twenty rounds. Nets of more than 40 pins, such as
+# the reset, say nothing of where a cell belongs and are left out.
 proc net_pins_centre {net skip} {
   set x 0
   set y 0
@@ -315,54 +317,49 @@ set new_names {}
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
+set core [$block getCoreArea]
 array set place {}
 foreach inst $new_insts {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    # the reset and other wide nets say nothing of where a cell belongs
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} {
-      continue
-    }
-    lassign [net_pins_centre $net $new_names] net_x net_y net_count
-    incr x $net_x
-    incr y $net_y
-    incr count $net_count
-  }
-  if {$count > 0} {
-    set place([$inst getName]) [list [expr {$x / $count}] [expr {$y / $count}] fixed]
-  }
+  set place([$inst getName]) [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}] free]
 }
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $new_insts {
-    set name [$inst getName]
-    if {[info exists place($name)] && [lindex $place($name) 2] eq "fixed"} {
-      continue
-    }
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+
+proc spread_new_cells {rounds} {
+  global new_insts new_names place
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $new_insts {
+      set name [$inst getName]
+      if {[lindex $place($name) 2] eq "fixed"} {
         continue
       }
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {$other_name ne $name && [info exists place($other_name)]} {
-          incr x [lindex $place($other_name) 0]
-          incr y [lindex $place($other_name) 1]
-          incr count
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        lassign [net_pins_centre $net $new_names] net_x net_y net_count
+        incr x $net_x
+        incr y $net_y
+        incr count $net_count
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name ne $name && [dict exists $new_names $other_name]} {
+            incr x [lindex $place($other_name) 0]
+            incr y [lindex $place($other_name) 1]
+            incr count
+          }
         }
       }
-    }
-    if {$count > 0} {
-      set place($name) [list [expr {$x / $count}] [expr {$y / $count}] free]
+      if {$count > 0} {
+        set place($name) [list [expr {$x / $count}] [expr {$y / $count}] free]
+      }
     }
   }
 }
+
+spread_new_cells 20
 
 # Clock leaves
 # A flop goes on the nearest leaf of the ungated clk_core tree that has fewer than eight sinks,
@@ -439,6 +436,7 @@ foreach flop $new_flops {
   set place([$flop getName]) [list $leaf_x $leaf_y fixed]
   puts [format "ECO: %s on %s, %.0f um from its place" [$flop getName] [$net getName] [expr {$best_distance / double($micron)}]]
 }
+spread_new_cells 20
 
 # Scan
 # The new flops join the chain in front of a register on the first flop's leaf, in the order of a
@@ -515,10 +513,6 @@ foreach inst $start_insts {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
 set moved 0
 foreach inst $new_insts {
@@ -527,6 +521,62 @@ foreach inst $new_insts {
   set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
 puts [format "ECO: new cells legalized at most %.1f um from their places" [expr {$moved / double($micron)}]]
+
+# Repair of the added logic
+# Start cells and every net that the ECO did not touch are held, so that the repairs size and
+# buffer only the new logic and the nets that it joined. The start cells also stay locked, since
+# the repairs otherwise make room for their buffers by moving neighbours, clock buffers too.
+# The tree is built, so clocks propagate.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach {inst net} $new_d {
+  dict set touched [[[$inst findITerm D] getNet] getName] 1
+}
+foreach inst $start_insts {
+  $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1
+report_worst_slack -max
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && [lsearch -exact $new_insts $inst] < 0} {
+    lappend new_insts $inst
+  }
+}
+puts "ECO: the repairs added [expr {[llength [$block getInsts]] - $before}] buffers"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $start_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+check_placement
 
 # Routing of every net that changed
 set changed {}
