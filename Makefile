@@ -19,7 +19,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views signoff ci bench unit model clean FORCE
 
-all: gds views
+all: gds views eco views-b
 
 # Content stamps
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when they change,
@@ -158,7 +158,7 @@ B_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 B_SYNTH_DIR := $(B_DIR)/synth
 B_SYNTH_NETLIST := $(B_SYNTH_DIR)/$(DESIGN).synth.v
 
-.PHONY: stepping-b-rtl stepping-b-synth eco eco-equivalence
+.PHONY: stepping-b-rtl stepping-b-synth eco views-b eco-equivalence
 
 stepping-b-rtl: $(B_DIR)/applied.patch
 stepping-b-synth: $(B_SYNTH_NETLIST)
@@ -212,7 +212,7 @@ $(B_RESULTS)/6_1_fill.odb: $(B_STAMPS)/eco.sha256
 	mkdir -p $(B_RESULTS)
 	ECO_START=$(RESULTS)/6_final.odb ECO_DELTA=$(abspath $(B_DELTA)) \
 	  ECO_REFERENCE=$(abspath $(B_SYNTH_NETLIST)) ECO_OUT=$@.new \
-	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="" \
+	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="" ECO_SDC=$(abspath $(SDC)) \
 	  $(call layout_eco,flow/eco/stepping_b.tcl,$(B_DIR)/eco.log)
 	grep -h "^ECO:" $(B_DIR)/eco.log
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(B_RESULTS)/
@@ -224,6 +224,22 @@ $(B_DIR)/final/$(DESIGN).gds: $(B_RESULTS)/6_1_fill.odb
 	$(call export_layout,$(B_RESULTS)/6_final.odb,$(B_DIR)/final/$(DESIGN).def,$(B_DIR)/final/$(DESIGN).v)
 	cp $(B_RESULTS)/6_final.gds $@
 
+# Stepping B's hand-off views, as stepping A's
+B_VIEWS := $(B_DIR)/views
+
+views-b: $(B_VIEWS)/$(DESIGN).lef
+
+$(B_VIEWS)/$(DESIGN).lef: $(B_DIR)/final/$(DESIGN).gds
+	rm -rf $(B_VIEWS)
+	mkdir -p $(B_VIEWS)
+	cp $(B_DIR)/final/$(DESIGN).v $(B_VIEWS)/$(DESIGN).v
+	cp $(B_RESULTS)/6_final.spef $(B_VIEWS)/$(DESIGN).spef
+	cp $(SDC) $(B_VIEWS)/$(DESIGN).sdc
+	for corner in $(CORNERS); do \
+	  $(call write_views,$(B_RESULTS)/6_final.odb,$(B_VIEWS)/$(DESIGN).spef,$$corner,$(B_VIEWS)); \
+	done
+	test -s $@
+
 # The ECO's final netlist against the patched RTL
 eco-equivalence: $(B_DIR)/final/$(DESIGN).gds
 	$(call prove,$(B_DIR)/equivalence,$(B_DIR)/final/$(DESIGN).v,$(B_SYNTH_DIR)/stages,$(B_RTL_FILES))
@@ -231,7 +247,7 @@ eco-equivalence: $(B_DIR)/final/$(DESIGN).gds
 # Sign-off
 # The whole run and the project's own checks; failures here are the next work, not CI's.
 # Stepping A first, then stepping B's ECO on its routed database, one sign-off run at a time.
-signoff: gds views eco
+signoff: gds views eco views-b
 	@status=0; \
 	signoff run $(CONFIG) -D out=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
 	bash scripts/check_floorplan.sh $(BUILD)/final/$(DESIGN).def $(SYNTH_NETLIST) || status=1; \
@@ -277,6 +293,7 @@ ci:
 	skip() { failed=$$((failed + 1)); echo "FAIL $$1 (not run: $$2 failed)"; }; \
 	mkdir -p $(CI_DIR); \
 	step "sign-off lock, design, bench, coverage and mutants" signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS) || true; \
+	step "stepping B: patch, sign-off lock, design and bench" $(MAKE) --no-print-directory ci-stepping-b || true; \
 	step "reference model self-test" python3 model/test_model.py || true; \
 	step "unit benches" $(MAKE) --no-print-directory unit || true; \
 	if step "flow through global placement" $(MAKE) --no-print-directory gplace; then \
@@ -298,8 +315,11 @@ ci-placed-checks:
 	  || { grep -E "FAIL|Error" $(CI_DIR)/placed_checks.log | head -20; exit 1; }
 	tail -1 $(CI_DIR)/placed_checks.log
 
+ci-stepping-b: stepping-b-rtl
+	signoff run signoff/$(DESIGN)-b.toml --only lock,design,bench --out $(CI_DIR)/signoff_bench_b -j $(THREADS)
+
 ci-equivalence:
 	$(call prove,$(CI_DIR)/equivalence,$(BUILD)/placed/$(DESIGN).v,$(SYNTH_DIR)/stages)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/loop $(BUILD)/orfs $(BUILD)/placed $(BUILD)/final $(BUILD)/views $(BUILD)/stamps $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/loop $(BUILD)/orfs $(BUILD)/placed $(BUILD)/final $(BUILD)/views $(BUILD)/stamps $(BUILD)/ci $(BUILD)/stepping_b
