@@ -247,12 +247,13 @@ eco-equivalence: $(B_DIR)/final/$(DESIGN).gds
 # Sign-off
 # The whole run and the project's own checks; failures here are the next work, not CI's.
 # Stepping A first, then stepping B's ECO on its routed database, one sign-off run at a time.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 signoff: gds views eco views-b
 	@status=0; \
-	signoff run $(CONFIG) -D out=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -D out=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	bash scripts/check_floorplan.sh $(BUILD)/final/$(DESIGN).def $(SYNTH_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/$(DESIGN)-b.toml --out $(BUILD)/signoff/$(DESIGN)-b -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN)-b.toml --out $(BUILD)/signoff/$(DESIGN)-b -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	bash scripts/check_floorplan.sh $(B_DIR)/final/$(DESIGN).def $(B_SYNTH_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory checks-b || status=1; \
