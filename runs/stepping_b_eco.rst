@@ -1,0 +1,82 @@
+Stepping B layout ECO
+=====================
+
+Stepping B's change (the specification's Stepping B section) is built into
+stepping A's routed database by ``flow/eco/stepping_b.tcl``. This record gives
+the three trials that shaped the script, on the routed layout of the
+clock-region fix (runs/clock_regions.rst), and what each sign-off run on the
+result showed. Every trial starts from the same database and takes about 45 s
+at four threads, finishing stages and GDS included.
+
+Method
+------
+
+No tool computes a functional patch, so the change is written twice. The RTL
+patch (``eco/stepping_b.patch``) states it for the reference netlist, and
+``eco/irc_stepping_b_delta.sv`` states the same function as logic beside
+stepping A's netlist: its inputs are stepping A's register outputs and the
+nets at the D pins of the 18 parser registers whose next state changes, its
+outputs the new D values and the loaded diagonal. It is synthesized alone,
+and the script builds its cells into the database, moves the 69 loads of the
+solver's staged real part (scan excepted) to the loaded diagonal, and puts the
+16 new flops on ungated ``clk_core`` leaves with room and into a scan chain.
+
+Stepping A's netlist keeps no net for the parser's accept strobe. The script
+takes the one input shared by the logic in front of ``write_pulse`` and of
+``respond_issue``, traced back through buffers, and proves from the cells'
+functions that it forces both registers to 0, so that the net is the strobe's
+complement (``_042094_`` on this layout). A wrong choice would have failed
+the equivalence run below.
+
+Trials
+------
+
+========================================  ==================  ==================  ==================
+Figure                                    Trial 1             Trial 2             Trial 3 (final)
+========================================  ==================  ==================  ==================
+added logic synthesized for               3.1 ns, 224 cells   2.1 ns, 236 cells   2.1 ns, 236 cells
+repair of the new logic                   none                yes                 yes, start locked
+cells added, sign-off ``frozen``          224                 246                 246
+start cells moved                         0                   85                  0
+setup, func, slow                         -3.473 ns           passes              passes
+pins over the fanout limit                2                   0                   0
+nets without full parasitics              43                  49                  0
+========================================  ==================  ==================  ==================
+
+Trial 1 failed setup on 56 endpoints of the load stage
+(``u_solver.staged_entry[3]`` to ``u_solver.scale[0]``, -3.473 ns). The path
+ran through 14 added cells of the smallest size, each driving 20 to 73 fF;
+the gate that masks the addend stood at x = 1,394 um, halfway to the
+configuration registers, and drove 73 fF with 0.95 ns of slew. The cells had
+been placed at the middle of the existing pins they touch, and the solver's
+region, 86% full, had scattered them by up to 88 um. The fanout misses were
+``u_ingest.desc_latch`` (10 loads, with the eight new descriptor flops) and
+the reset buffer of the configuration registers (24).
+
+Trial 2 placed each cell at the middle of all its pins, old and new, over
+twenty rounds, synthesized the added logic for 2.1 ns, and ran a repair with
+every start cell and every untouched net held (``setDoNotTouch``): 10
+buffers, 15 cells resized. Setup and fanout then passed, but the repair made
+room for its buffers by moving 85 start cells, clock buffers among them,
+which the frozen placement and clock tree reject.
+
+Both trials also left 43 and 49 nets without full parasitics, all of them on
+the new flops. The new flops had been named without the escaped brackets
+that the database uses for every bit-blasted name, so the extracted
+parasitics did not find their pins.
+
+Trial 3 keeps the start cells locked through the repair and names the flops
+as the database does. Sign-off on it (``--only frozen,timing``, which also
+ran coverage and the bench): frozen, parasitics, electrical, slack, corners,
+clocks, sdc and the bench pass, with 246 cells added and none moved or
+resized. Setup is +0.272 ns (the solver loop, as in stepping A) and hold
++0.047 ns at the fast corner; the load stage no longer holds the worst path. eqcheck proved trial 1's final netlist equal to the
+patched RTL in 32 s.
+
+What failed or went unchecked
+-----------------------------
+
+- The repair places its buffers only in free sites, so the solver region's
+  fill (86%) limits how close the new cells come to their loads.
+- The trials did not run DRC, LVS, antennas, power or IR drop; the whole
+  sign-off run of stepping B does.
