@@ -9,7 +9,12 @@ Views
 -----
 
 ``make views`` writes the hand-off views to ``build/views/`` from the routed
-database.
+database of stepping A, and ``make views-b`` the same set for stepping B to
+``build/stepping_b/views/``. Stepping B is a layout ECO on stepping A's
+database: its pins, pin order, outline, macros and clock tree are stepping A's,
+so the two steppings are interchangeable at the chip's floorplan. Only the
+netlist, GDS, SPEF and Liberty views differ, and the diagonal-load register
+DIAG_LOAD (0x06) works only in stepping B.
 
 =====================  ===========================================================
 View                   Content
@@ -86,8 +91,9 @@ shared between the block and the chip's grid, because the drops add.
 Test
 ----
 
-Full scan has nine chains: ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 7 on
-``clk_core`` and chain 8 on ``clk_fab``. In shift mode both clocks run at
+Full scan has nine chains: ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 7
+on ``clk_core`` and chain 8 on ``clk_fab``. Stepping B adds its 16 flops to one
+of the core chains. In shift mode both clocks run at
 25 MHz, ``scan_en`` and ``test_mode`` are high and ``rst_fab_n`` is high. The
 SRAMs are deselected while ``scan_en`` is high, and their BIST ports are tied
 off.

@@ -679,7 +679,35 @@ builds the change into stepping A's routed database, with these limits:
 * at most 300 instances are added or moved;
 * macros, pins and the clock tree stay fixed;
 * the 16 new flops (DIAG_LOAD and its descriptor copy) join existing ungated
-  leaves of the configuration registers and existing scan chains.
+  ``clk_core`` leaves and an existing scan chain.
+
+The layout ECO does not resynthesize the design. The added logic is written
+once more as its own module (``eco/irc_stepping_b_delta.sv``) whose inputs are
+stepping A's register outputs and the nets at the D pins of the changed
+registers, and whose outputs are their new D values and the loaded diagonal:
+
+=========================================  ==========================================================
+Stepping A register or net                 In stepping B
+=========================================  ==========================================================
+``write_pulse``, D                         OR a write to 0x06 that the parser accepts
+``action_error``, D                        AND NOT that write
+``queue_head[7:0]``, ``queue_tail[7:0]``,  OR the DIAG_LOAD value when the entry loads the answer to
+D                                          a read of 0x06
+``staged[31:0]``, Q                        its loads (scan excepted) move to the saturated sum
+=========================================  ==========================================================
+
+The module is synthesized alone for about 2.1 ns, and ``make eco`` builds its
+cells into the routed database (``flow/eco/stepping_b.tcl``). New cells go
+into free sites with every start cell locked, the new flops go onto ungated
+``clk_core`` leaves that have fewer than eight sinks (at most two on a leaf)
+and into the chain in front of a register on the first flop's leaf, and a
+repair sizes and buffers only the new logic. The changed nets are then routed
+again, and the flow's finishing stages write the database, SPEF and GDS under
+their own variant. Stepping A's netlist has no net for the parser's accept
+strobe, so the script takes the one input shared by the logic in front of
+``write_pulse`` and ``respond_issue`` and checks from the cells' functions
+that it is the strobe's complement. The final netlist is proved equal to the
+patched RTL (``make eco-equivalence``), so a wrong choice cannot pass.
 
 Stepping B has its own sign-off configuration, ``signoff/narok_irc-b.toml``,
 with the same limits as stepping A, a frozen table against stepping A's

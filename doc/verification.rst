@@ -398,3 +398,22 @@ whose weights stay below 2, so nothing saturates. The weights must be within
 inverse square root, so one Newton step leaves about 0.04% and each weight
 passes through two inverse roots, and the rounding of the roughly 30 MACs on
 the longest path adds less than one LSB each, scaled by at most 2.
+
+Stepping B
+----------
+
+Stepping B runs the same testbench on the patched RTL with its own cases
+(``signoff/narok_irc-b.toml``, and in CI ``make ci-stepping-b``). Its layout
+ECO is checked three ways: sign-off's ``frozen`` check holds the ports, pins,
+pin order, outline, placement and clock tree to stepping A's routed layout
+(the 16 new flops excepted), eqcheck proves the ECO's final netlist equal to
+the patched RTL with ``scan_en`` held at 0 (``make eco-equivalence``), and
+sign-off's ``equiv`` and ``rtl`` checks compare it with the resynthesized
+patched RTL and with the patched RTL. The scan shift simulation runs through
+all nine chains of stepping B's netlist, which shows that the new flops sit
+in a chain without breaking it.
+
+The unit benches of the solver (``tests/unit``) run only on stepping A's RTL.
+Their vector generator still forms stepping A's unsaturated 33-bit sum, so
+they are not run on the patched copy; the top-level runs cover the load
+stage there, including a diagonal load that changes the solution.
