@@ -404,9 +404,20 @@ foreach group [$block getGroups] {
   set fill [expr {[cell_area $members] / [rows_in $block $x0 $y0 $x1 $y1]}]
   switch -glob $name {
     solver {
-      check [expr {$fill <= $plan(solver_density) + 0.05 && $outside == 0}] \
-        [format "solver region %.0f x %.0f um, %.0f um2 of cells, %.0f%% of its rows, %d cells outside" \
-          [expr {$x1 - $x0}] [expr {$y1 - $y0}] [cell_area $members] [expr {100 * $fill}] $outside]
+      # The region is sized for the solver's logic at its density, with 5 points for repairs. The
+      # clock buffers that the tree hook adds to the region after that are counted apart.
+      set tree {}
+      foreach inst $members {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          lappend tree $inst
+        }
+      }
+      set logic_fill [expr {$fill - [cell_area $tree] / [rows_in $block $x0 $y0 $x1 $y1]}]
+      puts [format "info  solver region with its %d clock buffers %.0f%% of its rows" [llength $tree] [expr {100 * $fill}]]
+      check [expr {$logic_fill <= $plan(solver_density) + 0.05 && $outside == 0}] \
+        [format "solver region %.0f x %.0f um, %.0f um2 of cells without the clock tree, %.0f%% of its rows, %d cells outside" \
+          [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {[cell_area $members] - [cell_area $tree]}] [expr {100 * $logic_fill}] $outside]
     }
     fabric_* {
       check [expr {$fill <= $plan(band_fill_limit) && $outside == 0 && [llength $members] > 0}] \
