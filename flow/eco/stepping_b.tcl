@@ -439,23 +439,48 @@ foreach flop $new_flops {
 spread_new_cells 20
 
 # Scan
-# The new flops join the chain in front of a register on the first flop's leaf, in the order of a
-# short path from there.
-set first_leaf [[[lindex $new_flops 0] findITerm CLK] getNet]
-set next_register ""
-foreach iterm [$first_leaf getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isOutputSignal] && [$inst findITerm SCD] ne "NULL" && [lsearch -exact $new_flops $inst] < 0} {
-    set next_register $inst
-    break
+# The new flops go two to a core chain, so that the chains stay balanced: the flops are ordered
+# along a short path and cut into pairs, and each pair goes in front of the nearest register of
+# a chain that has none yet. Chains are traced from scan_in through buffers and delay cells.
+proc scan_successor {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend queue [pin_net $inst X]
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    utl::error FLW 970 "[llength $found] scan inputs follow one register"
+  }
+  return [lindex $found 0]
+}
+
+array set chain_registers {}
+for {set index 0} {$index < $plan(core_chains)} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set chain_registers($index) {}
+  while {[set inst [scan_successor $net]] ne ""} {
+    lappend chain_registers($index) $inst
+    set net [pin_net $inst Q]
+  }
+  if {[llength $chain_registers($index)] == 0} {
+    utl::error FLW 971 "Core chain $index has no register"
   }
 }
-if {$next_register eq ""} {
-  utl::error FLW 969 "No scan register on [$first_leaf getName]"
-}
-set scan_net [pin_net $next_register SCD]
-set scan_enable [pin_net $next_register SCE]
-lassign [[driver_of $scan_net] getAvgXY] - x y
+
+set first [lindex $new_flops 0]
+lassign $place([$first getName]) x y
 set remaining $new_flops
 set order {}
 while {[llength $remaining] > 0} {
@@ -474,15 +499,38 @@ while {[llength $remaining] > 0} {
   set remaining [lreplace $remaining $best $best]
   lassign $place([$flop getName]) x y
 }
-[$next_register findITerm SCD] disconnect
-set previous $scan_net
-foreach flop $order {
-  [$flop findITerm SCD] connect $previous
-  [$flop findITerm SCE] connect $scan_enable
-  set previous [pin_net $flop Q]
+if {[llength $order] != 2 * $plan(core_chains)} {
+  utl::error FLW 972 "Expected [expr {2 * $plan(core_chains)}] new flops, found [llength $order]"
 }
-[$next_register findITerm SCD] connect $previous
-puts "ECO: [llength $order] flops in the chain ahead of [$next_register getName]"
+
+set free_chains [lsort -integer [array names chain_registers]]
+foreach {flop_a flop_b} $order {
+  lassign $place([$flop_a getName]) x y
+  set best_chain -1
+  set best_distance -1
+  foreach index $free_chains {
+    foreach inst $chain_registers($index) {
+      lassign [$inst getLocation] reg_x reg_y
+      set distance [expr {abs($reg_x - $x) + abs($reg_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_chain $index
+        set best_distance $distance
+        set next_register $inst
+      }
+    }
+  }
+  set free_chains [lsearch -all -inline -not -exact $free_chains $best_chain]
+  set scan_net [pin_net $next_register SCD]
+  [$next_register findITerm SCD] disconnect
+  set previous $scan_net
+  foreach flop [list $flop_a $flop_b] {
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect [pin_net $next_register SCE]
+    set previous [pin_net $flop Q]
+  }
+  [$next_register findITerm SCD] connect $previous
+  puts [format "ECO: chain %d takes two flops ahead of %s, %.0f um away" $best_chain [$next_register getName] [expr {$best_distance / double($micron)}]]
+}
 
 # Placement
 # Start cells are locked, so the legalizer moves only new cells. A new cell inside a placement
