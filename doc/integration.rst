@@ -92,8 +92,8 @@ Test
 ----
 
 Full scan has nine chains: ``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 7
-on ``clk_core`` and chain 8 on ``clk_fab``. Stepping B adds its 16 flops to one
-of the core chains. In shift mode both clocks run at
+on ``clk_core`` and chain 8 on ``clk_fab``. Stepping B adds two flops to each core
+chain, which then hold 1,325 or 1,326 flops. In shift mode both clocks run at
 25 MHz, ``scan_en`` and ``test_mode`` are high and ``rst_fab_n`` is high. The
 SRAMs are deselected while ``scan_en`` is high, and their BIST ports are tied
 off.

@@ -679,7 +679,7 @@ builds the change into stepping A's routed database, with these limits:
 * at most 300 instances are added or moved;
 * macros, pins and the clock tree stay fixed;
 * the 16 new flops (DIAG_LOAD and its descriptor copy) join existing ungated
-  ``clk_core`` leaves and an existing scan chain.
+  ``clk_core`` leaves and the existing scan chains.
 
 The layout ECO does not resynthesize the design. The added logic is written
 once more as its own module (``eco/irc_stepping_b_delta.sv``) whose inputs are
@@ -700,8 +700,9 @@ The module is synthesized alone for about 2.1 ns, and ``make eco`` builds its
 cells into the routed database (``flow/eco/stepping_b.tcl``). New cells go
 into free sites with every start cell locked, the new flops go onto ungated
 ``clk_core`` leaves that have fewer than eight sinks (at most two on a leaf)
-and into the chain in front of a register on the first flop's leaf, and a
-repair sizes and buffers only the new logic. The changed nets are then routed
+and two into each core scan chain, in front of the chain's register nearest
+to them, so that the chains stay within one flop of each other, and a repair
+sizes and buffers only the new logic. The changed nets are then routed
 again, and the flow's finishing stages write the database, SPEF and GDS under
 their own variant. Stepping A's netlist has no net for the parser's accept
 strobe, so the script takes the one input shared by the logic in front of

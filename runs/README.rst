@@ -16,4 +16,7 @@ Record                    Subject
 ``closure.rst``           clock tree, SRAM pin slew and load on the routed layout
 ``signoff_1.rst``         the first whole sign-off run
 ``signoff_2.rst``         the whole sign-off run at RTL freeze
+``clock_regions.rst``     clock buffers kept out of placement regions; clock-pin slew
+``stepping_b_eco.rst``    stepping B's layout ECO, its trials and scan chains
+``signoff_3.rst``         the first whole run of both steppings
 ========================  ==========================================================

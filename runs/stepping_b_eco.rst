@@ -73,6 +73,19 @@ resized. Setup is +0.272 ns (the solver loop, as in stepping A) and hold
 +0.047 ns at the fast corner; the load stage no longer holds the worst path. eqcheck proved trial 1's final netlist equal to the
 patched RTL in 32 s.
 
+Scan chains
+-----------
+
+The whole sign-off run of commit cdfe994 (runs/signoff_3.rst) passed
+sign-off on trial 3, but the project's floorplan and scan check found the
+core chains 1,323 to 1,339 flops long: trial 3 put all 16 new flops in one
+chain. The chains are stitched by location, so the final script traces each
+core chain from its ``scan_in`` and puts two new flops in front of the
+nearest register of each chain. Only one chain has a register near the new
+flops; the others are reached over 0.5 to 2.1 mm of scan wire, which the
+repair buffers (35 buffers in place of 10). The trial added 271 cells and
+moved none, and the chains are 1,325 or 1,326 flops long.
+
 What failed or went unchecked
 -----------------------------
 

@@ -11,52 +11,53 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
 ![Routed layout, stepping A](doc/layout.png)
 
-**Status: not signed off.** RTL freeze is declared at commit ea5c5c9. The
-whole sign-off run of stepping A from a clean checkout (runs/signoff_2.rst)
-ended `SIGNOFF FAIL` with 28 checks passed, `clocks` open (clock-pin slew at
-the typical corner on 12 pins) and `record` failed because no figures had been
-recorded yet. A second whole run on the same layout with `--record` wrote
-`runs/signoff.csv` and ended `SIGNOFF OPEN`, with only `clocks` open.
-Stepping B, the diagonal-load ECO, has not been started. Open items stand in
-`signoff/pending`.
+**Status.** Stepping A is signed off: the whole sign-off run from a clean
+checkout at commit cdfe994 (runs/signoff_3.rst) ended `SIGNOFF PASS` with 29
+checks passed and none open. Stepping B, the diagonal-load ECO built into
+stepping A's routed database, ended STEPPING_B_VERDICT in the same run. RTL
+freeze is declared at commit ea5c5c9. The one item still listed in
+`signoff/pending` is the size: 74,247 cells against the requirements'
+estimate of about 32,000.
 
 ## Targets
 
-Figures come from the whole sign-off run of commit bcd4154 (RTL of commit
-ea5c5c9) unless the row names another run.
+Figures come from the whole sign-off run of commit cdfe994 (runs/signoff_3.rst)
+unless the row names another run.
 
-| Target (requirements section 6) | Limit | Measured |
-|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.410 ns |
-| clk_fab setup | >= 0 ns at 10 ns | +2.287 ns |
-| hold, all modes and corners | >= 0 ns | +0.039 ns (fast corner) |
-| recovery of the core reset | >= 0 ns | +2.575 ns |
-| shift mode at 25 MHz | >= 0 ns | +4.893 ns setup, +0.039 ns hold |
-| solver loop, final slack | >= 0 ns | +0.578 ns and +0.805 ns (runs/solver_loop.rst) |
-| port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`) |
-| accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) |
-| starting utilization | 52% | 52.0% at placement start |
-| outline | 3:2 rectangle | 2,517.48 x 1,678.32 um |
-| pin edges | samples west, LLRs east, fabric north to south | met (floorplan check) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; TopMetal2 check: 0 shapes) |
-| static IR drop | <= 3% per rail | 0.52% VDD, 0.32% VSS, fed at the block's pins |
-| clock-pin slew at the typical corner (sign-off) | <= 150 ps | 320 ps on 12 pins: open |
-| DRC, LVS | clean | clean (main deck; extra rules not run) |
-| cells | about 32,000 (estimate) | 74,247, LANES = 2 (runs/first_synthesis.rst) |
+| Target (requirements section 6) | Limit | Stepping A | Stepping B |
+|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.272 ns | B_SETUP |
+| hold, all modes and corners | >= 0 ns | +0.047 ns (fast corner) | B_HOLD |
+| recovery of the core reset | >= 0 ns | +2.666 ns | B_RECOVERY |
+| shift mode at 25 MHz | >= 0 ns | +4.966 ns setup, +0.071 ns hold | B_SHIFT |
+| solver loop, final slack | >= 0 ns | +0.272 ns (worst path of the block) | B_LOOP |
+| port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`) | met |
+| clock-pin slew at the typical corner | <= 150 ps | 57 ps | B_SLEW |
+| accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 |
+| outputs against the reference model | cycle-identical | 12 of 12 runs, every cycle | 12 of 12 runs |
+| starting utilization | 52% | 51.9% at placement start | same cells |
+| outline | 3:2 rectangle | 2,517.48 x 1,678.32 um | frozen |
+| pin edges | samples west, LLRs east, fabric north to south | met (floorplan check) | frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | B_LAYERS |
+| static IR drop | <= 3% per rail | 0.10% VDD, 0.11% VSS | B_IR |
+| DRC, LVS | clean | clean (main deck; extra rules not run) | B_DECKS |
+| ECO (requirements section 8) | <= 300 instances added or moved | | B_ECO |
+| cells | about 32,000 (estimate) | 74,247 at synthesis, LANES = 2 (runs/first_synthesis.rst) | 74,482 |
 
-The project's own checks on the same layout: the scan shift simulation
-passes through all nine chains (eight of 1,323 or 1,324 flops on clk_core,
-one of 288 on clk_fab), the four-state simulation finds every control output
-known after reset on RTL and on the final netlist, the GDS has no TopMetal2
-shape and no TM2.bR spacing fault, the outline and pin-edge target check
-passes, the clock-tree slew check passes at every corner and mode (against
-the Liberty limits, since the SDC sets no clock-path limit), and the
-floorplan and scan check passes with the delay-cell tracer of commit
-e8ff107. The run's own copy of that check, older, stopped at the first hold
-delay cell of seven chains, so `make signoff` exited with an error there.
+The power figure at the typical corner on the workload run is 82.4 mW for
+stepping A (B_POWER for stepping B). The block is flat, so sign-off timing is
+already flat timing.
 
-The power figure, 84.5 mW at the typical corner, comes from the workload
-run's activity. The block is flat, so sign-off timing is already flat timing.
+The project's own checks passed on both layouts: the scan shift simulation
+through all nine chains (stepping B adds two flops to each core chain), the four-state simulation (every control output known after reset,
+on the RTL and on each final netlist), the TopMetal2 and TM2.bR check, the
+outline and pin-edge check, the clock-tree slew check at every corner and
+mode (against the Liberty limits, since the SDC sets no clock-path limit),
+and the floorplan and scan check. That run's copy of the floorplan check
+failed the solver region's fill (86% against 85%) because it counted the 475
+clock buffers that the tree hook now puts in the region; the check now
+counts them apart (commit 8ef696b), and OWN_CHECKS_RERUN. eqcheck proved
+stepping B's final netlist equal to the patched RTL.
 
 ## Using it
 
@@ -68,14 +69,16 @@ placement and routing, simulation and equivalence use the tools that
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; model self-test; unit benches; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks |
-| `make bench`, `make unit` | the twelve testbench runs against the reference model's vectors; the unit benches |
+| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; stepping B's bench; model self-test; unit benches; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks |
+| `make bench`, `make unit` | the twelve testbench runs, compared cycle by cycle with the reference model's traces; the unit benches |
 | `make synth`, `gplace`, `place`, `cts`, `route`, `gds` | the layout flow by stage; a stage reruns when its inputs' content changes |
 | `make views` | hand-off views in `build/views/`: netlist, SPEF, SDC, LEF and Liberty per corner, with the GDS in `build/final/` |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make eco`, `make views-b` | stepping B: the patched RTL's synthesis, the layout ECO on stepping A's routed database, its GDS and views in `build/stepping_b/` |
+| `make signoff` | both steppings from a clean checkout to GDS, then `signoff run` for each and the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
 
-`build/` holds every result. The vectors in `tests/cases/` are generated by
-`model/gen_cases.py`, and the solver ROM by `model/solver_program.py`.
+`build/` holds every result. The per-cycle stimulus and expected traces in
+`tests/cases/` are generated by `model/gen_cases.py` from the cycle model,
+and the solver ROM by `model/solver_program.py`.
 
 ## Contents
 
@@ -83,11 +86,12 @@ placement and routing, simulation and equivalence use the tools that
 |---|---|
 | `rtl/` | SystemVerilog, top `narok_irc` |
 | `tb/`, `tests/` | top-level testbench, unit benches, scan and four-state benches, vectors |
-| `model/` | bit-exact reference model, case generator, solver program |
+| `model/` | bit-exact reference model, cycle model at the ports, case generator, solver program |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout settings and hooks: outline, pins, macros, power grid, scan, clock tree, channels |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of both steppings, locked limits, pending list |
+| `eco/` | stepping B: the RTL patch, the added logic as its own module, its design file |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool-specific scripts and settings |
