@@ -16,5 +16,5 @@ closure-4,dbc4e58+,signoff,0.655,0.00,2.282,0.044,1191,0,2308230,RE channels ope
 closure-5,dbc4e58+,signoff,0.410,0.00,2.287,0.039,4,0,2309558,final settings: all channels open and demapper leaves moved back to their registers; slack and electrical pass; SRAM pins 0.45 ns ahead; port skew 0.26 ns; 12 clock pins over 150 ps at typical (320 ps; two demapper leaves)
 regions-1,196fa20+,signoff,0.278,0.00,,0.063,1,0,2315638,clock leaves join the region of their registers; clock-pin slew passes; A_DOUT[26] of an RE SRAM 68.2 fF (limit 64) from a read-data buffer left outside its channel (runs/clock_regions.rst)
 regions-2,cf9a5ef,signoff,0.272,0.00,,0.047,0,0,2313336,every clock buffer whose loads lie in one region joins it and SRAM output buffers go back to their pins; clock-pin slew 57 ps; clocks and electrical pass (runs/clock_regions.rst)
-signoff-3a,cdfe994,signoff,0.272,0.00,,0.047,,0,1447605,whole run of stepping A: SIGNOFF PASS (29 passed); own floorplan check failed the solver region's fill at 86% (runs/signoff_3.rst)
-signoff-3b,cdfe994,signoff,0.272,0.00,,0.047,,0,1450860,whole run of stepping B: SIGNOFF PASS (30 passed); 246 cells added, none moved; own check failed chain balance (1,339 against 1,323) (runs/signoff_3.rst)
+signoff-3a,cdfe994,signoff,0.272,0.00,,0.047,,0,2313336,whole run of stepping A: SIGNOFF PASS (29 passed); own floorplan check failed the solver region's fill at 86% (runs/signoff_3.rst)
+signoff-3b,cdfe994,signoff,0.272,0.00,,0.047,,0,2316591,whole run of stepping B: SIGNOFF PASS (30 passed); 246 cells added, none moved; own check failed chain balance (1,339 against 1,323) (runs/signoff_3.rst)
