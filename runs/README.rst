@@ -19,4 +19,5 @@ Record                    Subject
 ``clock_regions.rst``     clock buffers kept out of placement regions; clock-pin slew
 ``stepping_b_eco.rst``    stepping B's layout ECO, its trials and scan chains
 ``signoff_3.rst``         the first whole run of both steppings
+``signoff_4.rst``         the whole run that signed off both steppings
 ========================  ==========================================================

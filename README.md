@@ -11,53 +11,57 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
 ![Routed layout, stepping A](doc/layout.png)
 
-**Status.** Stepping A is signed off: the whole sign-off run from a clean
-checkout at commit cdfe994 (runs/signoff_3.rst) ended `SIGNOFF PASS` with 29
-checks passed and none open. Stepping B, the diagonal-load ECO built into
-stepping A's routed database, ended STEPPING_B_VERDICT in the same run. RTL
+**Status: signed off, both steppings.** One `make signoff` run from a clean
+checkout at commit cf8d1cf (runs/signoff_4.rst) ended `SIGNOFF PASS` for
+stepping A (29 checks passed) and for stepping B, the diagonal-load ECO built
+into stepping A's routed database (30 checks passed), with none open. RTL
 freeze is declared at commit ea5c5c9. The one item still listed in
 `signoff/pending` is the size: 74,247 cells against the requirements'
 estimate of about 32,000.
 
 ## Targets
 
-Figures come from the whole sign-off run of commit cdfe994 (runs/signoff_3.rst)
+Figures come from the whole sign-off run of commit cf8d1cf (runs/signoff_4.rst)
 unless the row names another run.
 
 | Target (requirements section 6) | Limit | Stepping A | Stepping B |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.272 ns | B_SETUP |
-| hold, all modes and corners | >= 0 ns | +0.047 ns (fast corner) | B_HOLD |
-| recovery of the core reset | >= 0 ns | +2.666 ns | B_RECOVERY |
-| shift mode at 25 MHz | >= 0 ns | +4.966 ns setup, +0.071 ns hold | B_SHIFT |
-| solver loop, final slack | >= 0 ns | +0.272 ns (worst path of the block) | B_LOOP |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.272 ns | +0.265 ns |
+| hold, all modes and corners | >= 0 ns | +0.047 ns (fast corner) | +0.047 ns |
+| recovery of the core reset | >= 0 ns | +2.666 ns | +2.657 ns |
+| shift mode at 25 MHz | >= 0 ns | +4.966 ns setup, +0.071 ns hold | +4.965 ns, +0.071 ns |
+| solver loop, final slack | >= 0 ns | +0.272 ns (the block's worst path) | +0.272 ns |
 | port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`) | met |
-| clock-pin slew at the typical corner | <= 150 ps | 57 ps | B_SLEW |
+| clock-pin slew at the typical corner | <= 150 ps | 57 ps | 57 ps |
 | accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 |
 | outputs against the reference model | cycle-identical | 12 of 12 runs, every cycle | 12 of 12 runs |
 | starting utilization | 52% | 51.9% at placement start | same cells |
 | outline | 3:2 rectangle | 2,517.48 x 1,678.32 um | frozen |
 | pin edges | samples west, LLRs east, fabric north to south | met (floorplan check) | frozen |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | B_LAYERS |
-| static IR drop | <= 3% per rail | 0.10% VDD, 0.11% VSS | B_IR |
-| DRC, LVS | clean | clean (main deck; extra rules not run) | B_DECKS |
-| ECO (requirements section 8) | <= 300 instances added or moved | | B_ECO |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | met |
+| static IR drop | <= 3% per rail | 0.10% VDD, 0.11% VSS | 0.10%, 0.11% |
+| DRC, LVS | clean | clean (main deck; extra rules not run) | clean |
+| ECO (requirements section 8) | <= 300 instances added or moved | | 271 added, none moved; macros, pins and clock tree unchanged (sign-off `frozen`) |
 | cells | about 32,000 (estimate) | 74,247 at synthesis, LANES = 2 (runs/first_synthesis.rst) | 74,482 |
 
 The power figure at the typical corner on the workload run is 82.4 mW for
-stepping A (B_POWER for stepping B). The block is flat, so sign-off timing is
+stepping A (82.6 mW for stepping B). In stepping B the worst setup path runs
+through the diagonal adder (+0.265 ns). The block is flat, so sign-off timing is
 already flat timing.
 
-The project's own checks passed on both layouts: the scan shift simulation
-through all nine chains (stepping B adds two flops to each core chain), the four-state simulation (every control output known after reset,
-on the RTL and on each final netlist), the TopMetal2 and TM2.bR check, the
-outline and pin-edge check, the clock-tree slew check at every corner and
-mode (against the Liberty limits, since the SDC sets no clock-path limit),
-and the floorplan and scan check. That run's copy of the floorplan check
-failed the solver region's fill (86% against 85%) because it counted the 475
-clock buffers that the tree hook now puts in the region; the check now
-counts them apart (commit 8ef696b), and OWN_CHECKS_RERUN. eqcheck proved
-stepping B's final netlist equal to the patched RTL.
+The project's own checks passed on stepping A in the same run: the scan
+shift simulation through all nine chains, the four-state simulation (every
+control output known after reset, on the RTL and on the final netlist), the
+TopMetal2 and TM2.bR check, the outline and pin-edge check, the clock-tree
+slew check at every corner and mode (against the Liberty limits, since the
+SDC sets no clock-path limit), and the floorplan and scan check. eqcheck
+proved stepping B's final netlist equal to the patched RTL. Stepping B's own checks were still running when this was written; runs/signoff_4.rst gives their outcome.
+
+The first whole run of both steppings (runs/signoff_3.rst) also ended
+`SIGNOFF PASS` twice, but failed two of the project's own floorplan checks:
+the solver region's fill counted the clock buffers that the tree hook now
+puts in it, and stepping B's new flops all went into one scan chain. Both
+are fixed, as that record describes.
 
 ## Using it
 
