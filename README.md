@@ -49,13 +49,15 @@ stepping A (82.6 mW for stepping B). In stepping B the worst setup path runs
 through the diagonal adder (+0.265 ns). The block is flat, so sign-off timing is
 already flat timing.
 
-The project's own checks passed on stepping A in the same run: the scan
+The project's own checks passed on both steppings in the same run: the scan
 shift simulation through all nine chains, the four-state simulation (every
 control output known after reset, on the RTL and on the final netlist), the
 TopMetal2 and TM2.bR check, the outline and pin-edge check, the clock-tree
 slew check at every corner and mode (against the Liberty limits, since the
 SDC sets no clock-path limit), and the floorplan and scan check. eqcheck
-proved stepping B's final netlist equal to the patched RTL. Stepping B's own checks were still running when this was written; runs/signoff_4.rst gives their outcome.
+proved stepping B's final netlist equal to the patched RTL, and the same
+own checks passed on stepping B's layout, its chains at 1,325 or 1,326
+flops. `make signoff` ended without an error (134 minutes at 12 threads).
 
 The first whole run of both steppings (runs/signoff_3.rst) also ended
 `SIGNOFF PASS` twice, but failed two of the project's own floorplan checks:
