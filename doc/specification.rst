@@ -532,6 +532,54 @@ about 9.5 to 11.5 ns, so each stage aims at 5.25 ns and the split between
 the stages is set by hand. The loop's slack before and after each
 restructuring is recorded in the runs.
 
+Size
+----
+
+``LANES`` sets the size. It is the number of complex products a cycle, 2 to
+4, and was to be set at the first synthesis to the value whose cell count
+lies nearest the requirements' estimate of about 32,000 cells. Every value
+lies far above it (82,906 cells at ``LANES`` = 4 in the first synthesis, at
+commit 9fcacd3), so ``LANES`` is 2 and each lane serves two antennas in turn.
+
+The table sets the plan's estimates against the first synthesis at
+``LANES`` = 2 (``make synth`` and ``make synth-units`` at commit af17b2d, in
+the run record of the first synthesis). Logic cells leave out buffers and
+tie cells, and the plan's lanes were estimated at ``LANES`` = 4.
+
+=============  =====================  ========================
+Unit           Planned cells          Measured logic cells
+=============  =====================  ========================
+ingest         3,500                  8,252
+pilot          5,000                  19,566
+averager       1,500                  4,836
+solver         9,000                  13,140
+lanes          10,000 at LANES = 4    14,178
+demapper       3,000                  10,298
+pass-through   1,000                  576
+configuration  part of the ingest     174
+logic cells    33,000                 71,349
+all cells      about 32,000           74,454
+=============  =====================  ========================
+
+Every unit but the pass-through came out larger, the pilot unit and the
+demapper more than three times. The kit
+has no full adder and no enable flip-flop, so the multipliers (eight
+13 x 13 products in the pilot unit, the lanes' 16 x 12 products, the
+demapper's scaling) are built from simple gates, and most registers carry a
+hold multiplexer. The estimates counted neither. Two stores also sit in
+flops that the estimates left out: the pilot unit's output buffer (768
+flops), which lets it start the next RB while the averager reads the last
+one, and the ingest's per (symbol, RB) table (1,176 flops). The pass-through
+comes out below its estimate because its port buffers and repeaters are
+added by the layout, not by synthesis.
+
+The planned size is now the measured counts above. The sign-off size check
+still uses the locked planned size of 64,000 cells and allows 1.5 times
+that, so its ceiling is 96,000 synthesized cells. The netlist at RTL freeze
+has 74,247 cells (the whole sign-off run of commit bcd4154), and the
+signed-off run of commit cf8d1cf counted 74,233 for stepping A and 74,468
+for stepping B, so a netlist 30% larger would fail the check.
+
 Floorplan
 ---------
 
@@ -543,7 +591,7 @@ holds 1,279,466 um2 of cells and 865,731 um2 of macros, which gives a die of
 and 11.34 um in y (``flow/outline.tcl`` computes it from the synthesized
 netlist, with the die height a whole number of 3.78 um rows). The plan's
 first estimate was 2,100 x 1,400 um for 600,000 um2 of cells; the design came
-out larger, as the run records explain.
+out larger, as the section on size explains.
 
 Data flows from west to east. The regions keep the plan's widths where the
 plan fixed them, and the wider die goes to the middle.
