@@ -41,9 +41,10 @@ export_layout = LAYOUT_ODB=$(abspath $(1)) LAYOUT_DEF=$(abspath $(2)) LAYOUT_NET
   $(layout_script) tools/export_layout.tcl > $(basename $(2)).export.log 2>&1 \
   || { tail -20 $(basename $(2)).export.log; exit 1; }
 
-# $(call write_views,ODB,SPEF,CORNER,FOLDER) writes the timing view of one corner and the LEF abstract.
+# $(call write_views,ODB,SPEF,CORNER,FOLDER[,SDC]) writes the timing view of one corner and, if the
+# folder has none yet, the LEF abstract, from SDC if given and from the block's SDC in its views mode otherwise.
 write_views = VIEW_ODB=$(abspath $(1)) VIEW_SPEF=$(abspath $(2)) VIEW_CORNER=$(3) VIEW_DIR=$(abspath $(4)) \
-  VIEW_SDC=$(abspath $(SDC)) VIEW_DESIGN=$(DESIGN) \
+  VIEW_SDC=$(abspath $(or $(5),$(SDC))) VIEW_DESIGN=$(DESIGN) \
   $(layout_script) tools/views.tcl > $(4)/views_$(3).log 2>&1 \
   || { tail -20 $(4)/views_$(3).log; exit 1; }
 

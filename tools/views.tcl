@@ -9,7 +9,8 @@ foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 
-# Constraints without port drivers, which would count into every arc of the view
+# Constraints without port drivers, which would count into every arc of the view: the block's SDC in
+# its views mode, or a plain SDC written for that mode, which ignores these two variables
 set ::SIGNOFF_MODE views
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
