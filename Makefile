@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views signoff ci bench unit model clean FORCE
+.PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views handoff handoff-check signoff ci bench unit model clean FORCE
 
 all: gds views eco views-b
 
@@ -243,6 +243,11 @@ $(B_VIEWS)/$(DESIGN).lef: $(B_DIR)/final/$(DESIGN).gds
 # The ECO's final netlist against the patched RTL
 eco-equivalence: $(B_DIR)/final/$(DESIGN).gds
 	$(call prove,$(B_DIR)/equivalence,$(B_DIR)/final/$(DESIGN).v,$(B_SYNTH_DIR)/stages,$(B_RTL_FILES))
+
+# Hand-off
+# Both steppings' packages for chip integration, from the finished layouts and sign-off runs, and the
+# check that reads them as a chip team would
+include scripts/handoff.mk
 
 # Sign-off
 # The whole run and the project's own checks; failures here are the next work, not CI's.
