@@ -21,6 +21,9 @@ synthesize = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_
 synthesize_delta = DELTA_TOP=$(2) DELTA_DIR=$(1) DELTA_RTL=$(3) DELTA_SDC=$(4) SYNTH_THREADS=$(THREADS) \
   gatesyn tools/synth_delta.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# $(call synth_summary,LOG) prints gatesyn's summary line (cells, registers, area, estimated slack) from a log.
+synth_summary = grep -h "FLOW-040" $(1)
+
 # $(call count_units,FOLDER) builds once more with every module kept and prints cells and area by unit.
 count_units = SYNTH_BY_UNIT=1 $(synthesize) && python3 -B tools/unit_counts.py $(1)/cell_usage.rpt $(DESIGN) | tee $(1)/units.txt
 
