@@ -46,7 +46,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR))
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	$(call synth_summary,$(SYNTH_DIR)/synth.log) || true
 
 # Cells and area by unit, from a build that keeps the modules apart; the layout never reads it
 synth-units: $(STAMPS)/synth.sha256
@@ -181,7 +181,7 @@ $(B_SYNTH_NETLIST): $(B_STAMPS)/synth.sha256
 	rm -rf $(B_SYNTH_DIR)
 	mkdir -p $(B_SYNTH_DIR)
 	$(call synthesize,$(B_SYNTH_DIR),$(B_RTL_FILES))
-	grep -h "FLOW-040" $(B_SYNTH_DIR)/synth.log || true
+	$(call synth_summary,$(B_SYNTH_DIR)/synth.log) || true
 
 # Layout ECO
 # The added logic is synthesized alone and built into stepping A's routed database by
@@ -202,7 +202,7 @@ $(B_DELTA): $(B_STAMPS)/delta.sha256
 	rm -rf $(B_DELTA_DIR)
 	mkdir -p $(B_DELTA_DIR)
 	$(call synthesize_delta,$(B_DELTA_DIR),irc_stepping_b_delta,eco/irc_stepping_b_delta.sv,eco/irc_stepping_b_delta.sdc)
-	grep -h "FLOW-040" $(B_DELTA_DIR)/synth.log
+	$(call synth_summary,$(B_DELTA_DIR)/synth.log)
 
 $(B_STAMPS)/eco.sha256: $(BUILD)/final/$(DESIGN).gds $(B_DELTA) $(B_SYNTH_NETLIST) FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(B_DELTA) $(B_SYNTH_NETLIST) $(B_ECO_INPUTS))
