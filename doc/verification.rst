@@ -406,8 +406,9 @@ Stepping B runs the same testbench on the patched RTL with its own cases
 (``signoff/narok_irc-b.toml``, and in CI ``make ci-stepping-b``). Its layout
 ECO is checked three ways: sign-off's ``frozen`` check holds the ports, pins,
 pin order, outline, placement and clock tree to stepping A's routed layout
-(the 16 new flops excepted), eqcheck proves the ECO's final netlist equal to
-the patched RTL with ``scan_en`` held at 0 (``make eco-equivalence``), and
+(the 16 new flops excepted), the equivalence check proves the ECO's final
+netlist equal to the patched RTL with ``scan_en`` held at 0
+(``make eco-equivalence``), and
 sign-off's ``equiv`` and ``rtl`` checks compare it with the resynthesized
 patched RTL and with the patched RTL. The scan shift simulation runs through
 all nine chains of stepping B's netlist, which shows that the new flops sit
