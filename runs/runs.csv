@@ -19,4 +19,4 @@ regions-2,cf9a5ef,signoff,0.272,0.00,,0.047,0,0,2313336,every clock buffer whose
 signoff-3a,cdfe994,signoff,0.272,0.00,,0.047,,0,2313336,whole run of stepping A: SIGNOFF PASS (29 passed); own floorplan check failed the solver region's fill at 86% (runs/signoff_3.rst)
 signoff-3b,cdfe994,signoff,0.272,0.00,,0.047,,0,2316591,whole run of stepping B: SIGNOFF PASS (30 passed); 246 cells added, none moved; own check failed chain balance (1,339 against 1,323) (runs/signoff_3.rst)
 signoff-4a,cf8d1cf,signoff,0.272,0.00,,0.047,,0,2313336,whole run of stepping A: SIGNOFF PASS (29 passed); own checks pass (runs/signoff_4.rst)
-signoff-4b,cf8d1cf,signoff,0.265,0.00,,0.047,,0,2316776,whole run of stepping B: SIGNOFF PASS (30 passed); 271 cells added, none moved; eqcheck proves it equal to the patched RTL (runs/signoff_4.rst)
+signoff-4b,cf8d1cf,signoff,0.265,0.00,,0.047,,0,2316776,whole run of stepping B: SIGNOFF PASS (30 passed); 271 cells added, none moved; the equivalence check proves it equal to the patched RTL (runs/signoff_4.rst)

@@ -54,8 +54,8 @@ On stepping A the floorplan and scan check (solver region 84% without its
 475 clock buffers, 86% with them), the scan shift simulation through all
 nine chains, the four-state simulations on the RTL and the final netlist, the
 TopMetal2 and TM2.bR check, the clock-tree slew check at every corner and
-mode and the target check passed. eqcheck proved stepping B's final netlist
-equal to the patched RTL. On stepping B the floorplan and scan check (core
+mode and the target check passed. The equivalence check proved stepping B's
+final netlist equal to the patched RTL. On stepping B the floorplan and scan check (core
 chains 1,325 1,325 1,325 1,326 1,325 1,325 1,325 1,326; solver region 84%
 without its clock buffers, 87% with them), the scan shift simulation through
 all nine chains (4,042 cycles), the four-state simulation on its final

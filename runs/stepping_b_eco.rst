@@ -70,8 +70,8 @@ as the database does. Sign-off on it (``--only frozen,timing``, which also
 ran coverage and the bench): frozen, parasitics, electrical, slack, corners,
 clocks, sdc and the bench pass, with 246 cells added and none moved or
 resized. Setup is +0.272 ns (the solver loop, as in stepping A) and hold
-+0.047 ns at the fast corner; the load stage no longer holds the worst path. eqcheck proved trial 1's final netlist equal to the
-patched RTL in 32 s.
++0.047 ns at the fast corner; the load stage no longer holds the worst path. The equivalence check proved
+trial 1's final netlist equal to the patched RTL in 32 s.
 
 Scan chains
 -----------
