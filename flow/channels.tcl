@@ -1,11 +1,9 @@
 # Channels between facing macros, opened for the clock tree and repairs and closed after them
-# The channels are exclusive regions, so that placement keeps other logic out of them. The legalizer
-# also pushes every later cell that is not a member out of a region, so clock leaves, hold buffers
-# and repair buffers of the macro pins would end up far from the pins, with slow edges there.
-# From the clock tree to the end of global routing the channels are therefore no regions; their
-# boxes wait in a property of the block, and afterwards each becomes a region again with all the
-# cells inside it as members.
 
+# The legalizer pushes every later cell that is not a member out of an exclusive region, so clock
+# leaves, hold buffers and repair buffers of the macro pins would end up far from the pins, with
+# slow edges there. From the clock tree to the end of global routing the channels are therefore no
+# regions, and their boxes wait in a property of the block.
 proc open_channels {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -161,6 +159,7 @@ proc buffers_to_macro_pins {} {
   return $moved
 }
 
+# Each box becomes a region again, with every cell inside it as a member
 proc close_channels {} {
   set block [ord::get_db_block]
   set property [odb::dbStringProperty_find $block channels]

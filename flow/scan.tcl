@@ -1,6 +1,4 @@
-# Every flip-flop becomes its scan twin, enabled by scan_en. The stock scan replacement crashes on
-# this kit once the power grid is built, so the swap is done on the database before macro placement,
-# which then sizes its regions from the scan flops.
+# Every flip-flop becomes its scan twin, enabled by scan_en
 global plan
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -17,7 +15,9 @@ foreach {flop twin} $plan(scan_twin) {
   dict set twins $flop [$db findMaster $twin]
 }
 
-# Until the chains are stitched each scan input repeats the flop's own data input
+# The swap is done on the database before macro placement, because the stock scan replacement
+# crashes on this kit once the power grid is built. Macro placement then sizes its regions from the
+# scan flops. Until the chains are stitched each scan input repeats the flop's own data input.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -1,9 +1,4 @@
 # Stepping B's diagonal load, built into stepping A's routed database
-# The added logic comes from the synthesized netlist of eco/irc_stepping_b_delta.sv. Its inputs
-# join stepping A's register outputs and the nets at the D pins of the registers whose next state
-# changes, its outputs take over those D pins and the loads of the solver's staged real part.
-# Existing cells stay where they are; macros, pins and the clock tree are not touched, and the new
-# flops go on clock leaves with room and into the nearest scan chain.
 
 source [file join [file dirname [info script]] .. plan.tcl]
 
