@@ -1,8 +1,8 @@
 # Placed layout: macros legal and every supply pin on a connected grid
-# Run as: PLACED_DEF=FILE openroad -no_init -exit scripts/check_placed.tcl
-# The flow's technology LEF holds the via rules that its DEF refers to.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The flow's technology LEF holds the via rules that its DEF refers to
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # No control output unknown after reset, from an all-X start, on the RTL or on a netlist
-# Usage: scripts/four_state_sim.sh [NETLIST] [WORK_DIR]; without a netlist the RTL of design.json runs
 set -euo pipefail
 
 netlist=${1:-}

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Shifts a walking one and random bits through every scan chain of a stitched netlist
-# Usage: scripts/scan_shift_sim.sh [NETLIST] [WORK_DIR]
 set -euo pipefail
 
 netlist=${1:-build/final/narok_irc.v}

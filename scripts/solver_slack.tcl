@@ -1,7 +1,4 @@
 # Setup slack of the solver loop's two stages and of its covariance load stage, at the slow corner
-# Run as: NETLIST=FILE [LAYOUT_DEF=FILE] openroad -no_init -exit scripts/solver_slack.tcl
-# With LAYOUT_DEF the wires come from the placement, or from LAYOUT_SPEF on a routed layout with its
-# clock tree; else the netlist is timed without wires.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -15,6 +12,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
+# Wires from the placement, or from LAYOUT_SPEF on a routed layout; a netlist alone has none
 if {[info exists ::env(LAYOUT_DEF)]} {
   read_def $::env(LAYOUT_DEF)
 } else {
