@@ -1,6 +1,5 @@
 #!/bin/bash
 # Proves a netlist of the layout flow equal to the RTL with eqcheck
-# Called by tools.mk as: tools/eqcheck.sh FOLDER NETLIST STAGES
 set -euo pipefail
 
 folder=$1

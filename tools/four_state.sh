@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Four-state simulation of tb/four_state/four_state_tb.sv in poppy
-# Usage: tools/four_state.sh WORK_DIR FILE_LIST [gates]
 set -euo pipefail
 
 work=$1
