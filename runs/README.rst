@@ -20,4 +20,5 @@ Record                    Subject
 ``stepping_b_eco.rst``    stepping B's layout ECO, its trials and scan chains
 ``signoff_3.rst``         the first whole run of both steppings
 ``signoff_4.rst``         the whole run that signed off both steppings
+``handoff_check.rst``     both steppings' hand-off packages read as a new user would
 ========================  ==========================================================
