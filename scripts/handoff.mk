@@ -1,11 +1,10 @@
 # Hand-off of both steppings to chip integration, included by the Makefile
-# A package is made only from finished files: the final layout, its sign-off run and the project's own
-# checks. Nothing here rebuilds them, so a missing input stops the target with its name.
+# Packages are made from finished files only and rebuild nothing, so a missing input stops the target.
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
-HANDOFF_TOOLS := python3 -B scripts/handoff/package.py
+HANDOFF_PACKAGE := python3 -B scripts/handoff/package.py
 
 .PHONY: handoff handoff-a handoff-b handoff-stepping handoff-check
 
@@ -40,7 +39,7 @@ handoff-stepping:
 	@for file in $(STEP_INPUTS); do \
 	  test -s $$file || { echo "handoff: $$file is missing; the hand-off rebuilds nothing, so build the layout and run make signoff first"; exit 1; }; \
 	done
-	$(HANDOFF_TOOLS) constraints $(STEP_SIGNOFF)/report.json $(SDC)
+	$(HANDOFF_PACKAGE) constraints $(STEP_SIGNOFF)/report.json $(SDC)
 	rm -rf $(STEP_OUT) $(STEP_WORK)
 	mkdir -p $(STEP_OUT)/spef $(STEP_OUT)/lib $(STEP_OUT)/sdc $(STEP_OUT)/floorplan $(STEP_OUT)/signoff $(STEP_OUT)/checks $(STEP_WORK)
 
@@ -53,10 +52,10 @@ handoff-stepping:
 	for corner in $(CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    tclsh scripts/handoff/sdc.tcl $(SDC) $$mode $$corner \
-	      "$$($(HANDOFF_TOOLS) arrivals $(STEP_SIGNOFF)/report.json $$mode $$corner)" $(STEP_OUT)/sdc/$(DESIGN)_$${mode}_$$corner.sdc; \
+	      "$$($(HANDOFF_PACKAGE) arrivals $(STEP_SIGNOFF)/report.json $$mode $$corner)" $(STEP_OUT)/sdc/$(DESIGN)_$${mode}_$$corner.sdc; \
 	  done; \
 	  tclsh scripts/handoff/sdc.tcl $(SDC) views $$corner \
-	    "$$($(HANDOFF_TOOLS) arrivals $(STEP_SIGNOFF)/report.json func $$corner)" $(STEP_WORK)/$(DESIGN)_views_$$corner.sdc; \
+	    "$$($(HANDOFF_PACKAGE) arrivals $(STEP_SIGNOFF)/report.json func $$corner)" $(STEP_WORK)/$(DESIGN)_views_$$corner.sdc; \
 	done
 
 	@echo "== $(STEP): parasitics and timing views, one session a corner"
@@ -78,12 +77,12 @@ handoff-stepping:
 
 	@echo "== $(STEP): scan chains"
 	python3 -B scripts/scan_chains.py $(STEP_FINAL).v > $(STEP_WORK)/chains.txt || { cat $(STEP_WORK)/chains.txt; exit 1; }
-	$(HANDOFF_TOOLS) scan $(STEP_WORK)/chains.txt $(STEP_OUT)/sdc/$(DESIGN)_func_slow_1p08V_125C.sdc $(STEP_OUT)/scan_chains.csv
+	$(HANDOFF_PACKAGE) scan $(STEP_WORK)/chains.txt $(STEP_OUT)/sdc/$(DESIGN)_func_slow_1p08V_125C.sdc $(STEP_OUT)/scan_chains.csv
 	cat $(STEP_OUT)/scan_chains.csv
 
 	@echo "== $(STEP): sign-off report and own checks"
 	cp $(STEP_SIGNOFF)/report.json $(STEP_OUT)/signoff/
-	$(HANDOFF_TOOLS) verdict $(STEP_SIGNOFF)/report.json $(STEP_OUT)/signoff/verdict.txt
+	$(HANDOFF_PACKAGE) verdict $(STEP_SIGNOFF)/report.json $(STEP_OUT)/signoff/verdict.txt
 	head -1 $(STEP_OUT)/signoff/verdict.txt
 	for check in $(STEP_CHECKS)/*/; do \
 	  for file in run.log sim.log chains.txt; do \
@@ -92,7 +91,7 @@ handoff-stepping:
 	done
 	grep -h "PASS\|FAIL" $(STEP_OUT)/checks/*/*.log
 
-	$(HANDOFF_TOOLS) manifest $(STEP_OUT) $(STEP_OUT)/manifest.csv
+	$(HANDOFF_PACKAGE) manifest $(STEP_OUT) $(STEP_OUT)/manifest.csv
 	@echo "handoff: $(STEP_OUT), $$(($$(wc -l < $(STEP_OUT)/manifest.csv) - 1)) files"
 
 # New-user check
