@@ -1,7 +1,6 @@
 # Plain SDC of one mode and corner, written by running the block's SDC with its commands recorded
-# Usage: tclsh sdc.tcl SOURCE MODE CORNER ARRIVALS OUT
-#   ARRIVALS is a list of clock and mean register clock arrival in ns, e.g. {clk_core 2.244 clk_fab 0.758}
 
+# Arguments; the arrivals are clock names and mean register clock arrivals in ns
 lassign $argv source_sdc mode corner arrivals out_sdc
 if {$out_sdc eq ""} {
   puts stderr "usage: tclsh sdc.tcl SOURCE MODE CORNER ARRIVALS OUT"
