@@ -8,7 +8,10 @@ pointed at a folder of links to that build's ``final``, ``orfs``,
 at the constraints file of cf8d1cf, because the hand-off refuses a
 constraints file other than the one that the sign-off run read. The hand-off
 took 3 min 19 s at 4 threads for both steppings and rebuilt nothing. The check
-took 15 s for both steppings at three corners.
+took 15 s for both steppings at three corners::
+
+  make handoff BUILD=LINKS SDC=CONSTRAINTS_OF_CF8D1CF THREADS=4
+  make handoff-check BUILD=LINKS THREADS=4
 
 What the check does
 -------------------
