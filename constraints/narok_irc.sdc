@@ -27,6 +27,11 @@ set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -setup [expr {0.03 * $fab_period}] [get_clocks clk_fab]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fab}]
 
+# Clock-path slew
+# The tree's own limit, derived in the specification from the tree as built at the slow corner.
+# Leaves are built for 0.1 ns, and the trunk's nets, up to about 200 um long, reach about 0.22 ns.
+set_max_transition -clock_path 0.250 [get_clocks {clk_core clk_fab}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

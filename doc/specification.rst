@@ -656,6 +656,26 @@ over 5 ns of slack and their outputs about 1.3 ns. The flow reads the SDC
 again after the tree is built, so that port budgets count from the mean
 arrival.
 
+The constraints limit the slew at every pin of the clock tree to 0.25 ns
+(``set_max_transition -clock_path``) in both modes and at every corner. We
+took the value from the tree as built at the slow corner. Leaves are built
+for 0.1 ns at the registers. The trunk's buffers drive their next level up to
+about 200 um away, and after extraction those far inputs read 0.18 to 0.22 ns
+(the trial layouts in the run record of the clock-path limit). A limit of
+0.2 ns failed on three such inputs, and building the trunk for it made the
+tree deeper or the wires worse, so the limit is 0.25 ns, which leaves about
+0.03 ns over the worst trunk input. The tree builder reads the limit, and at
+the typical corner the same pins read about 0.6 times their slow slew, far
+inside sign-off's 150 ps at the registers' clock pins. The project's
+clock-slew check reads every clock-tree pin (buffers, gates, SRAM and
+register clock pins) in each mode at each corner and fails ``make signoff``
+on any pin over this limit, or over its Liberty limit where that is lower.
+
+An SRAM input net that timing repair leaves long after global routing reads
+up to 15% more slew after extraction than in the estimate (0.61 ns against
+the SRAMs' 0.595 ns on one LLR bank input), so the slew repair is run once
+more after global routing with a 30% margin.
+
 Test
 ~~~~
 

@@ -1,5 +1,4 @@
 # Slew at every clock-tree pin of the final layout, in each mode at each corner; exits 1 on any miss
-# Environment: LAYOUT_DEF, LAYOUT_SPEF (CORNER stands for the kit's corner name), SDC, LAYOUT_LEFS, CLOCK_SLEW_MODES, CLOCK_SLEW_CORNERS
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -101,8 +100,10 @@ set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 source $sdc
 set_propagated_clock [all_clocks]
-if {[dict size $clock_limits] == 0} {
-  puts "info  $label: the SDC sets no clock-path limit, so the Liberty max_transition applies"
+foreach clock [all_clocks] {
+  if {![dict exists $clock_limits [get_name $clock]]} {
+    fail "$label: the SDC sets no clock-path limit on [get_name $clock]"
+  }
 }
 
 # Liberty limits: a pin's own max_transition, else its library's default
@@ -149,24 +150,24 @@ foreach pin $tree {
     continue
   }
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  set limit ""
+  # The tighter of the clock-path limit and the pin's own
+  set limit [liberty_limit $pin]
   set source liberty
+  if {$limit eq ""} {
+    fail "$label: no Liberty limit found for [get_full_name $pin]"
+  }
   foreach clock [get_property $pin clocks] {
-    if {[dict exists $clock_limits [get_name $clock]]} {
-      set value [dict get $clock_limits [get_name $clock]]
-      if {$limit eq "" || $value < $limit} {
-        set limit $value
-        set source "clock-path [get_name $clock]"
-      }
+    set value [dict get $clock_limits [get_name $clock]]
+    if {$value < $limit} {
+      set limit $value
+      set source "clock-path [get_name $clock]"
     }
   }
-  if {$limit eq ""} {
-    set limit [liberty_limit $pin]
-  }
-  if {$limit eq ""} {
-    fail "$label: no limit found for [get_full_name $pin]"
-  }
   incr checked
+  if {$checked == 1 || $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
   set margin [expr {$limit - $slew}]
   if {$worst_margin eq "" || $margin < $worst_margin} {
     set worst_margin $margin
@@ -180,6 +181,7 @@ if {$checked == 0} {
   fail "$label: no clock-tree pin found"
 }
 puts "info  $label: worst pin $worst"
+puts [format "info  %s: largest slew %.3f ns at %s" $label $worst_slew $worst_slew_pin]
 foreach item [lrange [lsort -real -index 0 $over] 0 9] {
   puts [lindex $item 1]
 }
