@@ -277,6 +277,12 @@ unit:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Surviving mutants against the original RTL, outside CI (runs/mutants.rst)
+MUTANTS ?= 100 26 26-through 101 103 26-through::banks 103::banks
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	bash tools/mutant_equivalence.sh $(BUILD)/mutant_equivalence $(MUTANTS)
+
 # The committed ROM package must be the one that the solver program writes.
 model:
 	python3 -B -c 'import pathlib, sys; sys.path.insert(0, "model"); import solver_program; \
