@@ -664,9 +664,10 @@ about 200 um away, and after extraction those far inputs read 0.18 to 0.22 ns
 (the trial layouts in the run record of the clock-path limit). A limit of
 0.2 ns failed on three such inputs, and building the trunk for it made the
 tree deeper or the wires worse, so the limit is 0.25 ns, which leaves about
-0.03 ns over the worst trunk input. The tree builder reads the limit, and at
-the typical corner the same pins read about 0.6 times their slow slew, far
-inside sign-off's 150 ps at the registers' clock pins. The project's
+0.03 ns over the worst trunk input. The tree builder reads the limit. At the
+typical corner the trunk inputs read about three quarters of their slow
+slew, and sign-off's own bar of 150 ps there applies only to the registers'
+clock pins, which the leaves keep far below it. The project's
 clock-slew check reads every clock-tree pin (buffers, gates, SRAM and
 register clock pins) in each mode at each corner and fails ``make signoff``
 on any pin over this limit, or over its Liberty limit where that is lower.
