@@ -7,18 +7,20 @@ area, each with the commit it ran on (a ``+`` or ``~`` marks a working tree
 near that commit). The records below explain the runs that decided
 something.
 
-========================  ==========================================================
-Record                    Subject
-========================  ==========================================================
-``first_synthesis.rst``   cell counts by unit and the choice of LANES = 2
-``solver_loop.rst``       the solver loop's restructuring, slack before and after
-``rtl_timing.rst``        RTL changes for ``clk_core`` outside the loop
-``closure.rst``           clock tree, SRAM pin slew and load on the routed layout
-``signoff_1.rst``         the first whole sign-off run
-``signoff_2.rst``         the whole sign-off run at RTL freeze
-``clock_regions.rst``     clock buffers kept out of placement regions; clock-pin slew
-``stepping_b_eco.rst``    stepping B's layout ECO, its trials and scan chains
-``signoff_3.rst``         the first whole run of both steppings
-``signoff_4.rst``         the whole run that signed off both steppings
-``handoff_check.rst``     both steppings' hand-off packages read as a new user would
-========================  ==========================================================
+===========================  ==========================================================
+Record                       Subject
+===========================  ==========================================================
+``first_synthesis.rst``      cell counts by unit and the choice of LANES = 2
+``solver_loop.rst``          the solver loop's restructuring, slack before and after
+``rtl_timing.rst``           RTL changes for ``clk_core`` outside the loop
+``closure.rst``              clock tree, SRAM pin slew and load on the routed layout
+``signoff_1.rst``            the first whole sign-off run
+``signoff_2.rst``            the whole sign-off run at RTL freeze
+``clock_regions.rst``        clock buffers kept out of placement regions; clock-pin slew
+``stepping_b_eco.rst``       stepping B's layout ECO, its trials and scan chains
+``signoff_3.rst``            the first whole run of both steppings
+``signoff_4.rst``            the whole run that signed off both steppings
+``stepping_b_headroom.rst``  where stepping B's added cells landed, the room in the solver
+                             region, and the load stage's worst path
+``handoff_check.rst``        both steppings' hand-off packages read as a new user would
+===========================  ==========================================================
