@@ -675,7 +675,9 @@ on any pin over this limit, or over its Liberty limit where that is lower.
 An SRAM input net that timing repair leaves long after global routing reads
 up to 15% more slew after extraction than in the estimate (0.61 ns against
 the SRAMs' 0.595 ns on one LLR bank input), so the slew repair is run once
-more after global routing with a 30% margin.
+more after global routing with a 30% margin. That pass also buffers the
+nets that the earlier repair left over the fanout limit of eight, and on the
+trial layout it added about 400 buffers (0.3% of cell area).
 
 Test
 ~~~~

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] channels.tcl]
 
 # SRAM inputs
 # Timing repair after global routing can leave a long net into an SRAM input, where extraction
-# then reads up to 15% more slew than the estimate. Slew is repaired once more with a wider margin,
-# which on this block touches only such nets, because the cells' own limits lie far above.
+# then reads up to 15% more slew than the estimate, so slew is repaired once more with a wider
+# margin. The pass also buffers the nets over the fanout limit that the earlier repair left.
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 40
 global_route -start_incremental
