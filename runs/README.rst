@@ -23,4 +23,5 @@ Record                       Subject
 ``stepping_b_headroom.rst``  where stepping B's added cells landed, the room in the solver
                              region, and the load stage's worst path
 ``handoff_check.rst``        both steppings' hand-off packages read as a new user would
+``clock_path_limit.rst``     the clock-path slew limit's trials; an SRAM input's slew
 ===========================  ==========================================================

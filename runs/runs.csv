@@ -20,3 +20,7 @@ signoff-3a,cdfe994,signoff,0.272,0.00,,0.047,,0,2313336,whole run of stepping A:
 signoff-3b,cdfe994,signoff,0.272,0.00,,0.047,,0,2316591,whole run of stepping B: SIGNOFF PASS (30 passed); 246 cells added, none moved; own check failed chain balance (1,339 against 1,323) (runs/signoff_3.rst)
 signoff-4a,cf8d1cf,signoff,0.272,0.00,,0.047,,0,2313336,whole run of stepping A: SIGNOFF PASS (29 passed); own checks pass (runs/signoff_4.rst)
 signoff-4b,cf8d1cf,signoff,0.265,0.00,,0.047,,0,2316776,whole run of stepping B: SIGNOFF PASS (30 passed); 271 cells added, none moved; the equivalence check proves it equal to the patched RTL (runs/signoff_4.rst)
+clockpath-010,50ccb75+,cts,,,,,,,,clock-path limit 0.10 ns in the constraints; tree 26 levels deep with latency 2.48 to 3.71 ns; stopped (runs/clock_path_limit.rst)
+clockpath-020,50ccb75+,signoff,0.027,,,0.067,,,,clock-path limit 0.20 ns; own check 3 trunk inputs over (0.210 ns at slow); LLR bank A_DIN[29] slew 0.612 ns against 0.595 (runs/clock_path_limit.rst)
+clockpath-020-rule,da9d2e3~,signoff,0.322,,,0.067,,,,0.20 ns with a non-default rule on every trunk net and the slew repair after global routing; trunk inputs worse (0.256 ns) (runs/clock_path_limit.rst)
+clockpath-025,da9d2e3~,signoff,0.386,,,0.053,,,,kept: clock-path limit 0.25 ns and the slew repair after global routing; worst tree pin 0.222 ns at slow; slack electrical and clocks pass; stepping B's ECO 276 cells (runs/clock_path_limit.rst)
