@@ -738,6 +738,20 @@ the registers of the exponent and the shifted entry. The stage keeps its
 cycles and the program its schedule. Stepping A's routed layout has about
 3.8 ns of slack on this stage, which was kept for the adder.
 
+Room for a later ECO
+~~~~~~~~~~~~~~~~~~~~
+
+On the signed-off layout of commit cf8d1cf the load stage keeps +0.265 ns
+with the adder, against +3.877 ns in stepping A (the run record of stepping
+B's load stage). The solver region is 86.8% full with 22,845 free sites,
+4,595 of them within 100 um of the load stage, and the ECO's gates landed a
+median 20 um from the places that it aimed at, which costs about 0.22 ns.
+Most of the loss is the added logic's depth (about 1.7 ns without any wire)
+and the wire to the new flops on the configuration registers' ungated
+leaves, about 500 um east (about 1.6 ns). A later ECO on this stage gains
+most from short nets to its flops and a repair that may size its gates, not
+from more free sites.
+
 Delivery
 ~~~~~~~~
 
