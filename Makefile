@@ -334,4 +334,4 @@ ci-equivalence:
 	$(call prove,$(CI_DIR)/equivalence,$(BUILD)/placed/$(DESIGN).v,$(SYNTH_DIR)/stages)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/loop $(BUILD)/orfs $(BUILD)/placed $(BUILD)/final $(BUILD)/views $(BUILD)/stamps $(BUILD)/ci $(BUILD)/stepping_b
+	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/loop $(BUILD)/orfs $(BUILD)/placed $(BUILD)/final $(BUILD)/views $(BUILD)/stamps $(BUILD)/ci $(BUILD)/stepping_b $(BUILD)/handoff
