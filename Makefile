@@ -256,11 +256,12 @@ include scripts/handoff.mk
 signoff: gds views eco views-b
 	@status=0; \
 	signoff run $(CONFIG) -D out=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	bash scripts/check_floorplan.sh $(BUILD)/final/$(DESIGN).def $(SYNTH_NETLIST) || status=1; \
+	mkdir -p $(BUILD)/checks/floorplan $(B_DIR)/checks/floorplan; \
+	bash scripts/check_floorplan.sh $(BUILD)/final/$(DESIGN).def $(SYNTH_NETLIST) | tee $(BUILD)/checks/floorplan/run.log || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/$(DESIGN)-b.toml --out $(BUILD)/signoff/$(DESIGN)-b -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	bash scripts/check_floorplan.sh $(B_DIR)/final/$(DESIGN).def $(B_SYNTH_NETLIST) || status=1; \
+	bash scripts/check_floorplan.sh $(B_DIR)/final/$(DESIGN).def $(B_SYNTH_NETLIST) | tee $(B_DIR)/checks/floorplan/run.log || status=1; \
 	$(MAKE) --no-print-directory checks-b || status=1; \
 	exit $$status
 

@@ -22,14 +22,17 @@ check-four-state:
 	bash scripts/four_state_sim.sh $(FINAL).v $(CHECKS_DIR)/four_state_final
 
 check-tm2:
-	python3 scripts/check_tm2.py $(FINAL).gds
+	mkdir -p $(CHECKS_DIR)/tm2
+	python3 scripts/check_tm2.py $(FINAL).gds | tee $(CHECKS_DIR)/tm2/run.log
 
 check-clock-slew:
+	mkdir -p $(CHECKS_DIR)/clock_slew
 	LAYOUT_DEF=$(FINAL).def LAYOUT_SPEF=$(FINAL_SPEF) SDC=$(SDC) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_slew.tcl
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_slew.tcl | tee $(CHECKS_DIR)/clock_slew/run.log
 
 check-targets:
-	python3 scripts/check_targets.py $(FINAL).gds $(FINAL).def --limits signoff/$(DESIGN).limits.toml
+	mkdir -p $(CHECKS_DIR)/targets
+	python3 scripts/check_targets.py $(FINAL).gds $(FINAL).def --limits signoff/$(DESIGN).limits.toml | tee $(CHECKS_DIR)/targets/run.log
 
 # Stepping B's layout, with its own extraction; the four-state run is on its final netlist
 B_FINAL := $(BUILD)/stepping_b/final/$(DESIGN)
