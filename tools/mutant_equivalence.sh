@@ -1,9 +1,5 @@
 #!/bin/bash
 # Proves a mutated copy of the RTL equal to the original with eqcheck
-# Called by the Makefile as: tools/mutant_equivalence.sh FOLDER MUTANT[:LEVEL[:MACROS]]...
-# MUTANT names tools/mutants/MUTANT.patch. LEVEL is "unit" (the unit that holds the mutation, the
-# default) or "block" (narok_irc). MACROS is "pins" (every macro compared at its pins, the default)
-# or "banks" (the four LLR banks built from the kit's simulation model, the others at their pins).
 set -uo pipefail
 
 folder=$1
@@ -131,6 +127,10 @@ if [ "$status" -ne 1 ]; then
 fi
 echo "control: difference found, as it must be" | tee -a "$summary"
 
+# Entries MUTANT[:LEVEL[:MACROS]]
+# LEVEL "unit" compares the unit that holds the mutation and "block" the top. MACROS "pins"
+# compares every macro at its pins, and "banks" builds the four LLR banks from the kit's
+# simulation model instead.
 failed=0
 for entry in "$@"; do
   IFS=: read -r name level macros <<< "$entry"
