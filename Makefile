@@ -265,6 +265,32 @@ signoff: gds views eco views-b
 	$(MAKE) --no-print-directory checks-b || status=1; \
 	exit $$status
 
+# The kit's extra DRC rules on both steppings' final GDS, outside the whole run
+# The sign-off configurations leave the extra rules out, as a release of this size does, so this
+# target runs sign-off's drc check on copies of them with the extra rules on. It rebuilds nothing.
+DRC_EXTRA := $(BUILD)/drc_extra
+
+.PHONY: drc-extra
+
+drc-extra:
+	@for file in $(BUILD)/final/$(DESIGN).gds $(B_DIR)/final/$(DESIGN).gds; do \
+	  test -s $$file || { echo "drc-extra: $$file is missing; build the layout first"; exit 1; }; \
+	done
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA)/$(DESIGN).toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/|"$(BUILD)/|' signoff/$(DESIGN)-b.toml > $(DRC_EXTRA)/$(DESIGN)-b.toml
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$(DESIGN).toml
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$(DESIGN)-b.toml
+	@signoff run $(DRC_EXTRA)/$(DESIGN).toml -D out=$(BUILD) --only drc --out $(DRC_EXTRA)/$(DESIGN) -j $(THREADS) -v \
+	  > $(DRC_EXTRA)/$(DESIGN).log 2>&1 & a=$$!; \
+	signoff run $(DRC_EXTRA)/$(DESIGN)-b.toml --only drc --out $(DRC_EXTRA)/$(DESIGN)-b -j $(THREADS) -v \
+	  > $(DRC_EXTRA)/$(DESIGN)-b.log 2>&1 & b=$$!; \
+	status=0; \
+	wait $$a || status=1; \
+	wait $$b || status=1; \
+	cat $(DRC_EXTRA)/$(DESIGN).log $(DRC_EXTRA)/$(DESIGN)-b.log; \
+	exit $$status
+
 # Tests
 bench:
 	bash tests/bench.sh
