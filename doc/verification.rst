@@ -314,34 +314,41 @@ The sign-off mutant check draws mutants of the RTL and requires the
 testbenches to catch most of them. A survivor that some input can expose is
 answered with a better case. The seed of a non-positive pivot and the read
 requests for RBs with 7 or 8 pilots, for example, are now checked by the
-varied pilot counts of ``banks``. The survivors below change no output for
-any input, for the reason given with each.
+varied pilot counts of ``banks``.
 
-``rtl/irc_llr_banks.sv``, line 68, ``read_go`` stuck at 1
-  Every cycle then reads the bank of ``acc_pos`` (or ``ro_pos``) at its
-  address, also when no RE is taken, when the RE is written rather than
-  added, or while it is stalled. In a cycle where the bank also gets its
-  write, the pins take the write as before, because ``pin_addr`` and
-  ``pin_we`` follow ``write_sel``. A read that the original makes is made in
-  the same cycle with the same pins. The extra reads only change the bank's
-  ``A_DOUT``. ``bank_data`` is used only in the cycle where ``step3`` holds an
-  added RE or a read-out word of that bank, and it then holds the data of that
-  access's own read, made at the edge before, which is the same in both
-  designs. Memory contents follow, so no output can differ. The RTL assertion
-  against a read and a write of one bank in one cycle does catch this mutant
-  in simulation, but the mutant check reads the RTL without assertions.
+The default draw of the present RTL (no ``--seed``) leaves four survivors.
+The testbenches catch 29 of the 30 mutants drawn over all modules and 17 of
+the 20 drawn in control logic, against the limits of 85% and 70%
+(runs/mutants.rst). We found no input of the block that exposes any of the
+four, for the reasons given below, so no testbench case was added for them.
+Each was then given to the equivalence check as a patched copy of the RTL
+against the original (``make mutant-equivalence``). Only mutant 100 was
+proved equal, so 26, 101 and 103 remain survivors.
 
-``rtl/irc_sram_256x32.sv``, line 21, ``~we`` stuck at 1 at ``A_REN``
-  The macro then reads during each write, which is a write-through: the
-  array is written exactly as before and only ``A_DOUT`` takes the written
-  word. As above, ``bank_data`` is used only one edge after the read of the
-  access that uses it. A write and such a read never meet on one bank at one
-  edge, since an added RE stalls on a bank that is being written, a
-  written-only RE uses no read data, and a read-out starts only after the
-  accumulation pass has ended. So the written word in ``A_DOUT`` is always
-  replaced by a read before it is used.
+======  ==============================================  ==================================
+Mutant  Change                                          Outcome
+======  ==============================================  ==================================
+26      ``scan_en`` stuck at 1 at the test enable of    survivor, not proved (exit 1 and
+        the demapper's clock gate                       2)
+        (``rtl/irc_clock_gate.sv``, line 9)
+100     ``parser_bad_packets != 2'd0`` stuck at 1 as    proved equal to the original
+        the condition of the ``bad_packets`` update     (ingest unit, exit 0 in 7 s)
+        (``rtl/irc_ingest.sv``, line 466)
+101     ``~we`` stuck at 1 at ``A_REN`` of LLR bank 1   survivor, not proved (exit 1 and
+        (``rtl/irc_sram_256x32.sv``, line 21)           2)
+103     the LLR banks' ``pin_we`` never reset           survivor, not proved (exit 1 and
+        (``rtl/irc_llr_banks.sv``, line 99)             2)
+======  ==============================================  ==================================
 
-``rtl/irc_clock_gate.sv``, line 9, ``SCE`` stuck at 1 on the demapper's gate
+The check compares every macro at its pins, and mutants 26, 101 and 103
+each change a pin of an LLR bank in a way that the macro ignores. With the
+banks built from the kit's simulation model instead, the demapper's own
+ports are not enough for mutant 26. An input sequence that the rest of the
+block never sends exposes it there, as the check showed. Over the whole block
+the check gave no answer within its budget, so mutant 26 stays a survivor
+(runs/mutants.rst).
+
+Mutant 26, the demapper's gate held open
   The demapper's clock then never stops. Its gate is closed only while the
   state is IDLE, the LLR stages and the banks are empty and the read-out
   queue holds no word. Then ``accept_open`` is low, so the LLR input buffer
@@ -351,12 +358,48 @@ any input, for the reason given with each.
   data registers of empty stages and the address pins of deselected
   macros, which nothing reads before a valid access loads them again.
 
-``rtl/irc_ingest.sv``, line 465, ``parser_bad_packets != 2'd0`` stuck at 1
+  The equivalence check stops at the gate's own test pin, which it compares
+  as a point, and gives no answer (exit 2). With the gate drawn as what it
+  then is, a straight clock, it finds the banks' ``A_CLK`` different, since
+  the four banks are clocked behind this gate (exit 1). With the banks built
+  from the model it finds a real difference at the demapper's ports, 35
+  cycles from the start. A drop is taken in the same cycle as its
+  subframe's end marker, the stale end marker then completes the next
+  subframe, and ``accept_open`` is left high in IDLE. There the original's closed gate
+  loses an RE that the mutant takes. The ingest sends a drop only for a
+  subframe that is still arriving, before the lanes have sent any RE of it,
+  so the block never shows this sequence. Over the whole block, with the
+  banks built from the model, the check gave no answer in 25 minutes
+  (exit 2).
+
+Mutant 100, the bad-packet counter
   The counter is then written in every cycle. When no packet is dropped the
   value written is ``bad_packets + 0``, and the saturation test
-  ``bad_packets > 16'hFFFF - 0`` is false, so it keeps its value.
+  ``bad_packets > 16'hFFFF - 0`` is false, so it keeps its value. The
+  equivalence check proved the mutated ingest unit equal to the original
+  from reset, with ``scan_en`` held at 0.
 
-``rtl/irc_llr_banks.sv``, line 99, ``pin_we`` never reset
+Mutant 101, LLR bank 1 reading during its writes
+  The macro then reads during each write, which is a write-through: the
+  array is written exactly as before and only ``A_DOUT`` takes the written
+  word. ``bank_data`` is used only in the cycle where ``step3`` holds an
+  added RE or a read-out word of that bank, one edge after the read of that
+  access. A write and such a read never meet on one bank at one edge,
+  since an added RE stalls on a bank that is being written, a written-only
+  RE uses no read data, and a read-out starts only after the accumulation
+  pass has ended. So the written word in ``A_DOUT`` is always replaced by a
+  read before it is used.
+
+  The equivalence check finds ``A_REN`` of bank 1 different at the macro's
+  pins (exit 1), which is the mutation itself. With bank 1 built from the
+  model it gave no answer for the demapper in 25 minutes (exit 2). We expect
+  the demapper alone to be too small here as well, because a read-out meets
+  a write of bank 1 only after a drop that arrives while the subframe's REs
+  are still in the LLR stages, the kind of sequence found for mutant 26. The
+  check did not show this, and no run over the whole block was made for
+  this mutant.
+
+Mutant 103, ``pin_we`` without reset
   Only ``pin_en`` selects a bank (``A_MEN``, ``A_WEN`` and ``A_REN`` are all
   gated by it), and ``pin_en`` is still reset. A ``pin_we`` left high by a
   core reset in the middle of a write, or by power-on, therefore reaches no
@@ -364,7 +407,27 @@ any input, for the reason given with each.
   loads it with ``write_sel``, which is zero while the steps are empty, and
   that edge loads ``pin_en`` with zero too. Its only other reader is the
   banks' ``busy``, which can only keep the demapper's clock open for that
-  edge, and such extra edges change nothing, as for the gate above.
+  edge, and such extra edges change nothing, as for mutant 26.
+
+  The equivalence check finds the banks' ``A_CLK`` different after reset
+  (exit 1). With the banks built from the model it gave no answer for the
+  demapper in 25 minutes (exit 2).
+
+Two further survivors were argued in the same way from an earlier run of
+the check and are not in the present default draw. They were not given to
+the equivalence check.
+
+``rtl/irc_llr_banks.sv``, line 68, ``read_go`` stuck at 1
+  Every cycle then reads the bank of ``acc_pos`` (or ``ro_pos``) at its
+  address, also when no RE is taken, when the RE is written rather than
+  added, or while it is stalled. In a cycle where the bank also gets its
+  write, the pins take the write as before, because ``pin_addr`` and
+  ``pin_we`` follow ``write_sel``. A read that the original makes is made in
+  the same cycle with the same pins. The extra reads only change the bank's
+  ``A_DOUT``, and ``bank_data`` then holds the data of the access's own
+  read, as for mutant 101. The RTL assertion against a read and a write of
+  one bank in one cycle does catch this mutant in simulation, but the mutant
+  check reads the RTL without assertions.
 
 ``rtl/irc_solver.sv``, line 158, ``state == IDLE`` stuck at 0 for ``capture_entry``
   The mutant lies in the logic of ``capture_entry`` alone, which then loads
