@@ -365,12 +365,12 @@ Mutant 26, the demapper's gate held open
   from the model it finds a real difference at the demapper's ports, 35
   cycles from the start. A drop is taken in the same cycle as its
   subframe's end marker, the stale end marker then completes the next
-  subframe, and ``accept_open`` is left high in IDLE. There the original's closed gate
-  loses an RE that the mutant takes. The ingest sends a drop only for a
-  subframe that is still arriving, before the lanes have sent any RE of it,
-  so the block never shows this sequence. Over the whole block, with the
-  banks built from the model, the check gave no answer in 25 minutes
-  (exit 2).
+  subframe, and ``accept_open`` is left high in IDLE. There the original's
+  closed gate loses an RE that the mutant takes. The ingest sends a drop
+  only for a subframe that is still arriving, before the lanes have sent any
+  RE of it, so the block never shows this sequence. Over the whole block,
+  with the banks built from the model, the check gave no answer in 25
+  minutes (exit 2).
 
 Mutant 100, the bad-packet counter
   The counter is then written in every cycle. When no packet is dropped the
