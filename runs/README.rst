@@ -24,4 +24,6 @@ Record                       Subject
                              region, and the load stage's worst path
 ``handoff_check.rst``        both steppings' hand-off packages read as a new user would
 ``clock_path_limit.rst``     the clock-path slew limit's trials; an SRAM input's slew
+``mutants.rst``              the surviving mutants of the default draw and their
+                             equivalence runs
 ===========================  ==========================================================

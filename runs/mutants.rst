@@ -1,0 +1,114 @@
+Surviving mutants
+=================
+
+Sign-off's mutant check, in its default draw on the present RTL (last
+changed at commit c6c3849), catches 29 of 30 mutants over all modules and 17
+of 20 in control logic. It proved one more mutant equivalent (20, ``s2_low``
+without reset) and set two aside by its own rule (10 and 25). Four survived.
+This record gives what we did with them.
+
+Draw
+----
+
+The run was ``signoff run signoff/narok_irc.toml --only mutants -j 4``, with
+``--out`` in a scratch folder (446 s). Its report:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 446 s
+   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   survivor 26 (all): rtl/irc_clock_gate.sv:9: ...scan_en stuck at 1 at pin SCE of u_demap.u_gate.u_gate
+   survivor 100 (control): rtl/irc_ingest.sv:466: 'parser_bad_packets != 2'd0' stuck at 1 as the condition of 'bad_packets <= ...'
+   survivor 101 (control): rtl/irc_sram_256x32.sv:21: '~we' stuck at 1, in the logic of u_demap.u_banks.g_bank[1].u_bank.dout
+   survivor 103 (control): rtl/irc_llr_banks.sv:99: u_demap.u_banks.pin_we is never reset
+
+The verification document (Narok-IRC verification, Surviving mutants) gives
+the reason why no input of the block exposes each of them, so no testbench
+case was written. Each mutant is a
+patch in ``tools/mutants``, applied to a copy of the RTL and compared with
+the original by the equivalence check (``make mutant-equivalence``). The
+patches change exactly what the report names: mutant 101 is a parameter of
+the 256x32 wrapper that only bank 1 sets, and 26 comes twice, as written
+(the gate's test enable tied high) and as a straight clock, which is what a
+gate with its test enable held high passes.
+
+Runs
+----
+
+Every run compares the original's reference with the mutant's synthesis in
+mode ``replace``, from two cycles of reset, with ``scan_en`` held at 0. The
+first line is the control, a copy whose CRC error counter counts by two,
+which the check must find unequal before any other verdict counts. It did,
+at ``rsp_data[0]``, in every run below.
+
+==========================  ==========  ======  ====  =======================================  ======
+Run                         Compared    Macros  Exit  Result                                   Time
+==========================  ==========  ======  ====  =======================================  ======
+control                     ingest      pins    1     difference at ``rsp_data[0]``            7 s
+100                         ingest      pins    0     proved equal                             7 s
+26                          demapper    pins    2     no answer: the gate's test pin is        27 s
+                                                      compared as a point of its own
+26, straight clock          demapper    pins    1     difference at the banks' ``A_CLK``       24 s
+26, straight clock          demapper    model   1     difference at ``evt_ready``, 70 half     1,259 s
+                                                      cycles from the start
+26, straight clock          block       model   2     no answer within the budget of 1,500 s   1,518 s
+101                         demapper    pins    1     difference at bank 1's ``A_REN``         27 s
+101                         demapper    model   2     no answer within the budget of 1,500 s   1,418 s
+103                         demapper    pins    1     difference at the banks' ``A_CLK``       29 s
+103                         demapper    model   2     no answer within the budget of 1,500 s   1,513 s
+==========================  ==========  ======  ====  =======================================  ======
+
+"Pins" compares every macro at its pins. "Model" builds the four LLR banks
+from the kit's simulation model, so a proof there would hold for that model
+and not for the macro itself. The quick runs came from ``make
+mutant-equivalence MUTANTS="100 26 26-through 101 103"``, the model runs from ``MUTANTS=26-through::banks``,
+``103::banks``, ``26-through:block:banks`` and ``101::banks``, two at a time
+at two threads each with ``EQ_BUDGET_S=1500``, all with ``BUILD`` in a
+scratch folder. The block run compares
+``narok_irc`` with ``scan_en`` and ``test_mode`` held at 0 and both resets
+applied, 216,847 cells in the mutant's synthesis.
+
+Mutant 26 at the demapper's ports
+---------------------------------
+
+The difference that the check found with the banks' model is real at the
+demapper's ports. We replayed its inputs in the simulator on the original
+and the mutated demapper, and the two differ at the same cycle. In the
+witness a drop is taken in the same cycle as its subframe's end marker, so
+the marker is still in the LLR stages when the demapper returns to IDLE. It
+completes the next subframe early, which leaves ``accept_open`` high in IDLE.
+The original's gate is closed there and loses the next RE that the input
+buffer takes, while the mutant's open clock keeps it.
+
+Inside the block the ingest sends a drop only for a subframe that is still
+arriving, and the lanes send nothing of a subframe before its last RE, so
+this sequence never reaches the demapper, and a proof needs the whole
+block. We expect the same limit for mutant 101, because a read-out can meet
+a write of bank 1 only after such a late drop, but its model run ended
+without an answer rather than with a witness.
+
+Sign-off
+--------
+
+No RTL or testbench file changed, so the check's own draw is the same
+afterwards. ``signoff run signoff/narok_irc.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit 404f1bd passed lock,
+design, bench (``bench_accumulate_cycles`` 2,476), coverage and mutants, with
+the same four survivors, and ended ``SIGNOFF PARTIAL`` as ``--only`` does.
+
+What failed or went unchecked
+-----------------------------
+
+Mutants 26, 101 and 103 were not proved, and they stay survivors with the
+reasons in the verification document. The check compares macros at their pins,
+where all three do differ, in clock edges, a read enable or a clock edge
+after reset that a deselected or writing macro ignores. With the banks built
+from the model, no run decided. The one run over the whole block, for
+mutant 26, found no relation between the registers in 25 minutes. A longer
+budget, or hints that pair the two designs' registers, were not tried.
+
+The replay of the witness used a scratch testbench that is not kept. The two
+survivors of an earlier run that the verification document still lists
+(``read_go`` stuck at 1 and the solver's ``capture_entry``) are not in the
+present draw and were not run.
