@@ -93,7 +93,7 @@ Sign-off
 
 No RTL or testbench file changed, so the check's own draw is the same
 afterwards. ``signoff run signoff/narok_irc.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 404f1bd passed lock,
+lock,design,bench,coverage,mutants -j 4`` at commit fa3d8a0 passed lock,
 design, bench (``bench_accumulate_cycles`` 2,476), coverage and mutants, with
 the same four survivors, and ended ``SIGNOFF PARTIAL`` as ``--only`` does.
 
