@@ -24,6 +24,7 @@ Record                       Subject
                              region, and the load stage's worst path
 ``handoff_check.rst``        both steppings' hand-off packages read as a new user would
 ``clock_path_limit.rst``     the clock-path slew limit's trials; an SRAM input's slew
+``signoff_5.rst``            the sign-off run that recorded the figures of release 1.0's layout
 ``mutants.rst``              the surviving mutants of the default draw and their
                              equivalence runs
 ===========================  ==========================================================
