@@ -25,6 +25,8 @@ Record                       Subject
 ``handoff_check.rst``        both steppings' hand-off packages read as a new user would
 ``clock_path_limit.rst``     the clock-path slew limit's trials; an SRAM input's slew
 ``signoff_5.rst``            the sign-off run that recorded the figures of release 1.0's layout
+``release_1_0.rst``          the release run of both steppings, with the hand-off
+``drc_extra.rst``            the kit's extra DRC rules on both steppings' final GDS
 ``mutants.rst``              the surviving mutants of the default draw and their
                              equivalence runs
 ===========================  ==========================================================

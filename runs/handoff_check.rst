@@ -108,7 +108,27 @@ Not checked
 -----------
 
 The check reads the func mode only. The shift mode's SDC is written but not
-timed here, and the Liberty views are of the func mode. The sign-off run's
-own checks that print only to the run's log (TopMetal2, clock-tree slew,
-targets and the floorplan check) are not in the package, which holds the scan
-shift and four-state results that ``build/checks`` keeps.
+timed here, and the Liberty views are of the func mode. In this run the
+TopMetal2, clock-tree slew, target and floorplan checks printed only to the
+run's log and were not in the package. They write their results under
+``build/checks`` since, and the release packages carry them.
+
+Release run
+-----------
+
+In the release run (runs/release_1_0.rst) both targets ran on the release
+layout from its own sign-off runs at 10 threads, ``make handoff`` in about
+three minutes and the check in 16 s. Stepping A's package holds 35 files and
+stepping B's 34, and all six sessions passed without a warning::
+
+  HANDOFF CHECK PASS narok_irc slow_1p08V_125C
+  HANDOFF CHECK PASS narok_irc typ_1p20V_25C
+  HANDOFF CHECK PASS narok_irc fast_1p32V_m40C
+  HANDOFF CHECK PASS narok_irc-b slow_1p08V_125C
+  HANDOFF CHECK PASS narok_irc-b typ_1p20V_25C
+  HANDOFF CHECK PASS narok_irc-b fast_1p32V_m40C
+
+The tightest paths were ``llr_ready`` in setup (+0.881 ns at slow in A,
++0.879 ns in B) and ``fab_in_data`` in hold (+0.110 ns at fast in both).
+The mean ``clk_core`` arrival at slow, which the plain SDC adds to its port
+delays, is 2.419 ns in A and 2.424 ns in B.

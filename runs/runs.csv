@@ -26,3 +26,5 @@ clockpath-020-rule,da9d2e3~,signoff,0.322,,,0.067,,,,0.20 ns with a non-default 
 clockpath-025,da9d2e3~,signoff,0.386,,,0.053,,,,kept: clock-path limit 0.25 ns and the slew repair after global routing; worst tree pin 0.222 ns at slow; slack electrical and clocks pass; stepping B's ECO 276 cells (runs/clock_path_limit.rst)
 signoff-5a,e2676ce,signoff,0.418,0.00,,0.053,,0,1443690,sign-off run with --record of stepping A: SIGNOFF PASS; recovery +0.386 ns; die area goal met; own checks other than floorplan not run here (runs/signoff_5.rst)
 signoff-5b,e2676ce,signoff,0.267,0.00,,0.053,,0,1447140,sign-off run with --record of stepping B: SIGNOFF PASS; 276 cells added, none moved; load stage +0.267 ns (runs/signoff_5.rst)
+release-1.0a,755dcfa,signoff,0.418,0.00,,0.053,,0,1443690,release run of stepping A (layout of e4e26ba): SIGNOFF PASS under the release bars (30 passed); record check equal; own checks pass; hand-off and new-user check pass (runs/release_1_0.rst)
+release-1.0b,755dcfa,signoff,0.267,0.00,,0.053,,0,1447140,release run of stepping B: SIGNOFF PASS under the release bars (31 passed); 276 cells added, none moved; equivalence check proves it equal to the patched RTL (runs/release_1_0.rst)
