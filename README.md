@@ -74,7 +74,7 @@ as the recorded run (runs/signoff_5.rst), unless the row names another run.
 | clock-pin slew at the typical corner | <= 150 ps | 58.9 ps | 59.0 ps |
 | accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 |
 | outputs against the reference model | cycle-identical | 12 of 12 runs, every cycle | 12 of 12 runs |
-| starting utilization | 52% | 51.9% at placement start | same cells |
+| starting utilization | 52% | 51.9% at placement start (floorplan check) | 52.0% with the ECO cells |
 | outline, die area | 3:2 rectangle, <= 4,226,000 um2 | 2,517.48 x 1,678.32 um, 4,225,137 um2 | frozen |
 | pin edges | samples west, LLRs east, fabric north to south | met (floorplan check) | frozen |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | met |
