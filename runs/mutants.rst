@@ -97,6 +97,28 @@ lock,design,bench,coverage,mutants -j 4`` at commit fa3d8a0 passed lock,
 design, bench (``bench_accumulate_cycles`` 2,476), coverage and mutants, with
 the same four survivors, and ended ``SIGNOFF PARTIAL`` as ``--only`` does.
 
+Longer budgets
+--------------
+
+A later run gave the model runs a budget of 12,600 s, with ``make
+mutant-equivalence EQ_THREADS=2 EQ_BUDGET_S=12600`` and ``MUTANTS`` set to
+``101::banks``, ``103::banks`` and ``26-through:block:banks``, each in a
+scratch folder of its own, beside sign-off's DRC run of the extra rules.
+The control was found unequal in each, as it must be.
+
+==========================  ==========  ======  ====  =======================================  ======
+Run                         Compared    Macros  Exit  Result                                   Time
+==========================  ==========  ======  ====  =======================================  ======
+101                         demapper    model   2     no answer: the search for a relation     8,019 s
+                                                      between the registers used up its share
+26, straight clock          block       model   2     no answer, as for 101                    8,159 s
+103                         demapper    model   --    stopped by hand after 18 min, at 9 GB    --
+                                                      and growing, to keep memory for the DRC
+==========================  ==========  ======  ====  =======================================  ======
+
+More than five times the earlier runs' time decided nothing, so a longer
+budget alone is not the way to a proof for these mutants.
+
 What failed or went unchecked
 -----------------------------
 
@@ -105,8 +127,10 @@ reasons in the verification document. The check compares macros at their pins,
 where all three do differ, in clock edges, a read enable or a clock edge
 after reset that a deselected or writing macro ignores. With the banks built
 from the model, no run decided. The one run over the whole block, for
-mutant 26, found no relation between the registers in 25 minutes. A longer
-budget, or hints that pair the two designs' registers, were not tried.
+mutant 26, found no relation between the registers in 25 minutes. A budget
+of 12,600 s decided nothing either (Longer budgets); hints that pair the two
+designs' registers beyond the synthesis' stage list were not tried, and
+mutant 103 had no long run.
 
 The replay of the witness used a scratch testbench that is not kept. The two
 survivors of an earlier run that the verification document still lists
