@@ -269,6 +269,8 @@ signoff: gds views eco views-b
 # The sign-off configurations leave the extra rules out, as a release of this size does, so this
 # target runs sign-off's drc check on copies of them with the extra rules on. It rebuilds nothing.
 DRC_EXTRA := $(BUILD)/drc_extra
+# The flat front-end and latch-up parts run for hours on one core each: a longer time-out for them
+DRC_PATIENCE ?= 6
 
 .PHONY: drc-extra
 
@@ -277,8 +279,8 @@ drc-extra:
 	  test -s $$file || { echo "drc-extra: $$file is missing; build the layout first"; exit 1; }; \
 	done
 	mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA)/$(DESIGN).toml
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/|"$(BUILD)/|' signoff/$(DESIGN)-b.toml > $(DRC_EXTRA)/$(DESIGN)-b.toml
+	{ echo 'patience = $(DRC_PATIENCE)'; sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG); } > $(DRC_EXTRA)/$(DESIGN).toml
+	{ echo 'patience = $(DRC_PATIENCE)'; sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/|"$(BUILD)/|' signoff/$(DESIGN)-b.toml; } > $(DRC_EXTRA)/$(DESIGN)-b.toml
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$(DESIGN).toml
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$(DESIGN)-b.toml
 	@signoff run $(DRC_EXTRA)/$(DESIGN).toml -D out=$(BUILD) --only drc --out $(DRC_EXTRA)/$(DESIGN) -j $(THREADS) -v \
