@@ -104,6 +104,7 @@ A later run gave the model runs a budget of 12,600 s, with ``make
 mutant-equivalence EQ_THREADS=2 EQ_BUDGET_S=12600`` and ``MUTANTS`` set to
 ``101::banks``, ``103::banks`` and ``26-through:block:banks``, each in a
 scratch folder of its own, beside sign-off's DRC run of the extra rules.
+Mutant 103 ran again later with ``EQ_BUDGET_S=10000`` alone.
 The control was found unequal in each, as it must be.
 
 ==========================  ==========  ======  ====  =======================================  ======
@@ -114,9 +115,10 @@ Run                         Compared    Macros  Exit  Result                    
 26, straight clock          block       model   2     no answer, as for 101                    8,159 s
 103                         demapper    model   --    stopped by hand after 18 min, at 9 GB    --
                                                       and growing, to keep memory for the DRC
+103, again, budget 10,000   demapper    model   2     no answer, as for 101                    6,349 s
 ==========================  ==========  ======  ====  =======================================  ======
 
-More than five times the earlier runs' time decided nothing, so a longer
+Four to five times the earlier runs' time decided nothing, so a longer
 budget alone is not the way to a proof for these mutants.
 
 What failed or went unchecked
@@ -129,8 +131,7 @@ after reset that a deselected or writing macro ignores. With the banks built
 from the model, no run decided. The one run over the whole block, for
 mutant 26, found no relation between the registers in 25 minutes. A budget
 of 12,600 s decided nothing either (Longer budgets); hints that pair the two
-designs' registers beyond the synthesis' stage list were not tried, and
-mutant 103 had no long run.
+designs' registers beyond the synthesis' stage list were not tried.
 
 The replay of the witness used a scratch testbench that is not kept. The two
 survivors of an earlier run that the verification document still lists

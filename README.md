@@ -44,11 +44,8 @@ pending list. What it leaves open:
   proved mutant 100 equal to the original. It found the other three
   different at LLR bank pins, and mutant 26 also at the demapper's ports
   under an input that the rest of the block never sends, but gave no answer
-  over the whole block (runs/mutants.rst).
-- The kit's extra DRC rules run outside the whole run, by `make drc-extra`
-  (runs/drc_extra.rst). Four of their six parts found no marker on either
-  stepping. The front-end part and the latch-up rules LU.c and LU.c1 did not
-  finish in 2 h 45 min on one core each, so they are unchecked.
+  over the whole block, nor with the banks' model in runs of over 6,000 s
+  (runs/mutants.rst).
 - The second slew repair after global routing put up to 21 small buffers in series
   on the core reset net, so recovery fell from +2.666 ns to +0.386 ns. It
   passes, but the pass should leave the reset net alone in a later change
@@ -105,10 +102,11 @@ clock-path limit, and the floorplan and scan check. The equivalence check
 proved stepping B's final netlist equal to the patched RTL.
 
 The kit's extra DRC rules ran on both steppings' final GDS of this layout by
-`make drc-extra`, outside the whole run, which uses the main deck only. The
-latch-up parts LU.a, LU.d and LU.d1 and the metal and via extras found no
-marker; the front-end part and LU.c and LU.c1 did not finish
-(runs/drc_extra.rst).
+`make drc-extra`, outside the whole run, which uses the main deck only.
+Sign-off's `drc` check passed there on both steppings with all 862 rules of
+the main deck and the extra rules, 0 markers, in 4 h 42 min (A) and 4 h 34 min
+(B); its longest parts, the front-end rules and the latch-up rules LU.c and
+LU.c1, ran 3 h and about 4 h 30 min on one core each (runs/drc_extra.rst).
 
 ## Using it
 
