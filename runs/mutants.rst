@@ -110,8 +110,8 @@ The control was found unequal in each, as it must be.
 ==========================  ==========  ======  ====  =======================================  ======
 Run                         Compared    Macros  Exit  Result                                   Time
 ==========================  ==========  ======  ====  =======================================  ======
-101                         demapper    model   2     no answer: the search for a relation     8,019 s
-                                                      between the registers used up its share
+101                         demapper    model   2     no answer: its time ran out before it    8,019 s
+                                                      matched the two designs' registers
 26, straight clock          block       model   2     no answer, as for 101                    8,159 s
 103                         demapper    model   --    stopped by hand after 18 min, at 9 GB    --
                                                       and growing, to keep memory for the DRC
