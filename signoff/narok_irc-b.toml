@@ -21,6 +21,11 @@ figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
 
+# Release 1.1 target, on top of the specification's limits: power at the typical corner on the workload run
+[[goal]]
+figure = "power_mw"
+max = 60
+
 # Modes
 [[mode]]
 name = "func"

@@ -103,6 +103,16 @@ from = ["rst_core_n"]
 modes = ["shift"]
 reason = "test_mode bypasses irc_reset_sync, so the tester drives the reset straight to the registers"
 
+# Release 1.1 targets, on top of the specification's limits: power at the typical corner on the workload run,
+# and synthesized cells from register-bank clock gating
+[[goal]]
+figure = "power_mw"
+max = 60
+
+[[goal]]
+figure = "synth_cells"
+max = 68000
+
 # Power
 [power]
 workload = "test=workload,seed=1"
