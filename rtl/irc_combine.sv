@@ -74,6 +74,12 @@ module irc_combine
   logic gated_clk;
   logic clock_enable;
 
+  // Bank gates
+  logic rb_load;
+  logic rb_clk;
+  logic gain_load;
+  logic gain_clk;
+
   state_t state;
   logic [2:0] rb;
   logic [7:0] rb_slots;
@@ -172,14 +178,10 @@ module irc_combine
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      rb <= '0;
-      rb_slots <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (sol_rb_valid) begin
-            rb <= sol_rb_index;
-            rb_slots <= offered_slots;
             if (offered_slots != '0) begin
               state <= WEIGHTS;
             end else if (sol_rb_index == 3'(NUM_RB - 1)) begin
@@ -204,6 +206,26 @@ module irc_combine
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // RB taken from the solver
+  assign rb_load = (state == IDLE) & sol_rb_valid;
+
+  irc_clock_gate u_rb_gate (
+    .clk(gated_clk),
+    .enable(rb_load),
+    .test_enable(scan_en),
+    .gated_clk(rb_clk)
+  );
+
+  always_ff @(posedge rb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb <= '0;
+      rb_slots <= '0;
+    end else begin
+      rb <= sol_rb_index;
+      rb_slots <= offered_slots;
     end
   end
 
@@ -237,33 +259,52 @@ module irc_combine
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int a = 0; a < NUM_ANT; a++) begin
-        weight_re[a] <= '0;
-        weight_im[a] <= '0;
+  // Weight words 0 and 1 each hold an antenna pair
+  for (genvar p = 0; p < NUM_ANT / 2; p++) begin : g_weight_pair
+    logic        pair_load;
+    logic        pair_clk;
+    logic [63:0] pair_word;
+
+    assign pair_load = wgt_rd_valid & (wgt_received == 2'(p));
+
+    irc_clock_gate u_pair_gate (
+      .clk(gated_clk),
+      .enable(pair_load),
+      .test_enable(scan_en),
+      .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_word <= '0;
+      end else begin
+        pair_word <= wgt_rd_data;
       end
+    end
+
+    assign weight_re[2 * p] = pair_word[15:0];
+    assign weight_im[2 * p] = pair_word[31:16];
+    assign weight_re[2 * p + 1] = pair_word[47:32];
+    assign weight_im[2 * p + 1] = pair_word[63:48];
+  end
+
+  // Gain and exponent in word 2
+  assign gain_load = wgt_rd_valid & wgt_received[1];
+
+  irc_clock_gate u_gain_gate (
+    .clk(gated_clk),
+    .enable(gain_load),
+    .test_enable(scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gain <= '0;
       exponent <= '0;
-    end else if (wgt_rd_valid) begin
-      case (wgt_received)
-        2'd0: begin
-          weight_re[0] <= wgt_rd_data[15:0];
-          weight_im[0] <= wgt_rd_data[31:16];
-          weight_re[1] <= wgt_rd_data[47:32];
-          weight_im[1] <= wgt_rd_data[63:48];
-        end
-        2'd1: begin
-          weight_re[2] <= wgt_rd_data[15:0];
-          weight_im[2] <= wgt_rd_data[31:16];
-          weight_re[3] <= wgt_rd_data[47:32];
-          weight_im[3] <= wgt_rd_data[63:48];
-        end
-        default: begin
-          gain <= wgt_rd_data[15:0];
-          exponent <= wgt_rd_data[20:16];
-        end
-      endcase
+    end else begin
+      gain <= wgt_rd_data[15:0];
+      exponent <= wgt_rd_data[20:16];
     end
   end
 
@@ -294,18 +335,39 @@ module irc_combine
   // Word buffer
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < WORDS; i++) begin
-        word_buffer[i] <= '0;
-      end
       write_slot <= '0;
       buffered <= '0;
     end else begin
       if (rd_valid) begin
-        word_buffer[write_slot] <= rd_data;
         write_slot <= (write_slot == 2'(WORDS - 1)) ? '0 : write_slot + 2'd1;
       end
       buffered <= buffered + 2'(rd_valid) - 2'(pop_word);
     end
+  end
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic         word_load;
+    logic         word_clk;
+    logic [191:0] word;
+
+    assign word_load = rd_valid & (write_slot == 2'(w));
+
+    irc_clock_gate u_word_gate (
+      .clk(gated_clk),
+      .enable(word_load),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= rd_data;
+      end
+    end
+
+    assign word_buffer[w] = word;
   end
 
   // Position walk
@@ -481,12 +543,24 @@ module irc_combine
   if (PASSES > 1) begin : g_passes
     logic signed [31:0] partial_re;
     logic signed [31:0] partial_im;
+    logic               partial_load;
+    logic               partial_clk;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // The last pass's sum is never read back, so only earlier passes load it
+    assign partial_load = advance & side[LANE_STAGES - 1].valid & ~side[LANE_STAGES - 1].last_pass;
+
+    irc_clock_gate u_partial_gate (
+      .clk(gated_clk),
+      .enable(partial_load),
+      .test_enable(scan_en),
+      .gated_clk(partial_clk)
+    );
+
+    always_ff @(posedge partial_clk or negedge rst_n) begin
       if (!rst_n) begin
         partial_re <= '0;
         partial_im <= '0;
-      end else if (advance && side[LANE_STAGES - 1].valid) begin
+      end else begin
         partial_re <= total_re;
         partial_im <= total_im;
       end
