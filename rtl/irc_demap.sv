@@ -57,6 +57,12 @@ module irc_demap
   logic gated_clk;
   logic clock_enable;
 
+  // Bank gates
+  logic desc_load;
+  logic desc_clk;
+  logic group_load;
+  logic group_clk;
+
   // Event processing
   state_t     state;
   logic       sf_mod16;
@@ -137,18 +143,10 @@ module irc_demap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      sf_mod16 <= 1'b0;
-      sf_last <= 1'b0;
-      sf_group <= '0;
-      sf_scale <= '0;
-      seq <= '0;
       accept_open <= 1'b0;
       re_count <= '0;
-      start_group <= 1'b0;
       status_then_wait <= 1'b0;
       group_open <= 1'b0;
-      group_id <= '0;
-      group_mod16 <= 1'b0;
       high_water <= '0;
       status_count <= '0;
       status_dropped <= 1'b0;
@@ -166,13 +164,7 @@ module irc_demap
       case (state)
         IDLE: begin
           if (evt_valid && evt_kind == EVT_OPEN) begin
-            sf_mod16 <= evt_desc.mod16;
-            sf_last <= evt_desc.rep_last;
-            sf_group <= evt_desc.group;
-            sf_scale <= evt_desc.llr_scale;
-            seq <= evt_seq;
             re_count <= '0;
-            start_group <= evt_desc.rep_first | ~group_open | early;
             status_then_wait <= early;
             if (early) begin
               status_count <= high_water;
@@ -213,8 +205,6 @@ module irc_demap
             status_early <= 1'b0;
             status_first <= start_group;
             status_then_wait <= 1'b0;
-            group_id <= sf_group;
-            group_mod16 <= sf_mod16;
             if (sf_last) begin
               status_count <= count_new;
               status_readout <= 1'b1;
@@ -253,6 +243,54 @@ module irc_demap
     end
   end
 
+  // Descriptor copy, taken with the subframe's open event
+  assign desc_load = (state == IDLE) & evt_valid & (evt_kind == EVT_OPEN);
+
+  irc_clock_gate u_desc_gate (
+    .clk(clk),
+    .enable(desc_load),
+    .test_enable(scan_en),
+    .gated_clk(desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sf_mod16 <= 1'b0;
+      sf_last <= 1'b0;
+      sf_group <= '0;
+      sf_scale <= '0;
+      seq <= '0;
+      start_group <= 1'b0;
+    end else begin
+      sf_mod16 <= evt_desc.mod16;
+      sf_last <= evt_desc.rep_last;
+      sf_group <= evt_desc.group;
+      sf_scale <= evt_desc.llr_scale;
+      seq <= evt_seq;
+      start_group <= evt_desc.rep_first | ~group_open | early;
+    end
+  end
+
+  // Open group, taken when its subframe's end marker leaves the banks
+  assign group_load = (state == WAIT) & end_done & ~(evt_valid & evt_ready);
+
+  irc_clock_gate u_group_gate (
+    .clk(clk),
+    .enable(group_load),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_id <= '0;
+      group_mod16 <= 1'b0;
+    end else begin
+      group_id <= sf_group;
+      group_mod16 <= sf_mod16;
+    end
+  end
+
   // An early close reports the group it read out
   assign status_word = {
     seq,
@@ -270,6 +308,7 @@ module irc_demap
   irc_llr_calc u_calc (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_open(accept_open),
     .in_valid(cmb_valid),
     .in_ready(cmb_ready),
@@ -334,17 +373,11 @@ module irc_demap
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_data[i] <= '0;
-        queue_last[i] <= 1'b0;
-      end
       queue_count <= '0;
       queue_read <= '0;
       queue_write <= '0;
     end else begin
       if (ro_valid) begin
-        queue_data[queue_write] <= ro_data;
-        queue_last[queue_write] <= last_mark[2];
         queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 2'd1;
       end
       if (queue_pop) begin
@@ -352,6 +385,32 @@ module irc_demap
       end
       queue_count <= queue_count + 3'(ro_valid) - 3'(queue_pop);
     end
+  end
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
+    logic        entry_load;
+    logic        entry_clk;
+    logic [32:0] entry;
+
+    assign entry_load = ro_valid & (queue_write == 2'(k));
+
+    irc_clock_gate u_entry_gate (
+      .clk(gated_clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {last_mark[2], ro_data};
+      end
+    end
+
+    assign queue_last[k] = entry[32];
+    assign queue_data[k] = entry[31:0];
   end
 
   // LLR and status stream

@@ -96,21 +96,38 @@ module irc_llr_banks (
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic        din_clk;
+    logic [31:0] din;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pin_en[b] <= 1'b0;
         pin_we[b] <= 1'b0;
         pin_addr[b] <= '0;
-        pin_din[b] <= '0;
       end else begin
         pin_en[b] <= read_sel[b] | write_sel[b];
         pin_we[b] <= write_sel[b];
         pin_addr[b] <= write_sel[b] ? step3.pos[9:2] : read_addr;
-        if (write_sel[b]) begin
-          pin_din[b] <= new_word;
-        end
       end
     end
+
+    // Write data
+    irc_clock_gate u_din_gate (
+      .clk(clk),
+      .enable(write_sel[b]),
+      .test_enable(scan_en),
+      .gated_clk(din_clk)
+    );
+
+    always_ff @(posedge din_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        din <= '0;
+      end else begin
+        din <= new_word;
+      end
+    end
+
+    assign pin_din[b] = din;
 
     irc_sram_256x32 u_bank (
       .clk(clk),

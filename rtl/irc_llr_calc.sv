@@ -4,6 +4,7 @@
 module irc_llr_calc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Combined REs
   input  logic        in_open,
@@ -56,6 +57,8 @@ module irc_llr_calc (
   beat_t head;
   logic  spare_valid;
   beat_t spare;
+  logic  spare_load;
+  logic  spare_clk;
 
   // Threshold stage
   logic                      s1_valid;
@@ -112,7 +115,6 @@ module irc_llr_calc (
       head_valid <= 1'b0;
       head <= '0;
       spare_valid <= 1'b0;
-      spare <= '0;
     end else if (advance) begin
       if (spare_valid) begin
         head <= spare;
@@ -123,12 +125,31 @@ module irc_llr_calc (
       spare_valid <= 1'b0;
     end else if (in_fire) begin
       if (head_valid) begin
-        spare <= in_beat;
         spare_valid <= 1'b1;
       end else begin
         head <= in_beat;
         head_valid <= 1'b1;
       end
+    end
+  end
+
+  // The spare entry is read only while spare_valid is set, and that is set
+  // exactly when a stalled head takes a beat. Loading it on every beat that
+  // meets a full head keeps the stall, which is a deep decode, off its gate.
+  assign spare_load = in_fire & head_valid;
+
+  irc_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare <= '0;
+    end else begin
+      spare <= in_beat;
     end
   end
 
