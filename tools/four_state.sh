@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state simulation of tb/four_state/four_state_tb.sv in poppy
+# Four-state simulation of tb/four_state/four_state_tb.sv in poppy, with any further tops after the mode
 set -euo pipefail
 
 work=$1
@@ -11,6 +11,9 @@ options=(--top four_state_tb --seed "${SEED:-1}" --threads 1 --build-threads "$t
 if [[ ${3:-} == gates ]]; then
   options+=(-nospecify)
 fi
+for top in "${@:4}"; do
+  options+=(--top "$top")
+done
 
 command -v poppy > /dev/null || { echo "FAIL  four-state: poppy not installed"; exit 1; }
 poppy --version > "$work/simulator.txt"
