@@ -10,9 +10,9 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/CORNER.spef
 FLOW_SPEF := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
 FINAL_SPEF ?= $(if $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef),$(SIGNOFF_SPEF),$(FLOW_SPEF))
 
-.PHONY: checks checks-b check-scan check-four-state check-tm2 check-clock-slew check-targets
+.PHONY: checks checks-b check-scan check-four-state check-gate-enables check-tm2 check-clock-slew check-targets
 
-checks: check-scan check-four-state check-tm2 check-clock-slew check-targets
+checks: check-scan check-four-state check-gate-enables check-tm2 check-clock-slew check-targets
 
 check-scan:
 	bash scripts/scan_shift_sim.sh $(FINAL).v $(CHECKS_DIR)/scan_shift
@@ -20,6 +20,10 @@ check-scan:
 check-four-state:
 	bash scripts/four_state_sim.sh "" $(CHECKS_DIR)/four_state_rtl
 	bash scripts/four_state_sim.sh $(FINAL).v $(CHECKS_DIR)/four_state_final
+
+check-gate-enables:
+	bash scripts/gate_enables_sim.sh "" $(CHECKS_DIR)/gate_enables_rtl
+	bash scripts/gate_enables_sim.sh $(FINAL).v $(CHECKS_DIR)/gate_enables_final
 
 check-tm2:
 	mkdir -p $(CHECKS_DIR)/tm2
@@ -34,7 +38,7 @@ check-targets:
 	mkdir -p $(CHECKS_DIR)/targets
 	python3 scripts/check_targets.py $(FINAL).gds $(FINAL).def --limits signoff/$(DESIGN).limits.toml | tee $(CHECKS_DIR)/targets/run.log
 
-# Stepping B's layout, with its own extraction; the four-state run is on its final netlist
+# Stepping B's layout, with its own extraction; the four-state runs are on its final netlist
 B_FINAL := $(BUILD)/stepping_b/final/$(DESIGN)
 B_SPEF := $(BUILD)/signoff/$(DESIGN)-b/parasitics/CORNER.spef
 B_FLOW_SPEF := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/stepping_b/6_final.spef
@@ -45,4 +49,5 @@ checks-b:
 	@status=0; \
 	$(MAKE) --no-print-directory $(B_CHECKS) check-scan check-tm2 check-clock-slew check-targets || status=1; \
 	bash scripts/four_state_sim.sh $(B_FINAL).v $(BUILD)/stepping_b/checks/four_state_final || status=1; \
+	bash scripts/gate_enables_sim.sh $(B_FINAL).v $(BUILD)/stepping_b/checks/gate_enables_final || status=1; \
 	exit $$status
