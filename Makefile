@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views handoff handoff-check signoff ci bench unit model clean FORCE
+.PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views handoff handoff-check signoff ci bench gate-loads unit model clean FORCE
 
 all: gds views eco views-b
 
@@ -296,6 +296,10 @@ drc-extra:
 # Tests
 bench:
 	bash tests/bench.sh
+
+# Enable-1 cycles of every clock gate on the workload run, for the clock-gating table
+gate-loads:
+	THREADS=$(THREADS) bash scripts/gate_loads.sh $(BUILD)/gate_loads
 
 unit:
 	@passed=0; failed=0; \
