@@ -29,4 +29,6 @@ Record                       Subject
 ``drc_extra.rst``            the kit's extra DRC rules on both steppings' final GDS
 ``mutants.rst``              the surviving mutants of the default draw and their
                              equivalence runs
+``gate_enables.rst``         clock gate enables after reset in the four-state run, and
+                             each gate's enable-1 cycles on the workload run
 ===========================  ==========================================================
