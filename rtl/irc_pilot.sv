@@ -60,13 +60,19 @@ module irc_pilot (
   logic                finish;
 
   // Word register
+  logic                word_clk;
   logic [191:0]        word;
   logic                word_sum;
   logic                word_ready;
   logic                last_odd;
 
   // Sums and h
+  logic                sums_clear;
+  logic                sums_load;
+  logic                sums_clk;
   logic [7:0][16:0]    sums;
+  logic [7:0]          estimate_load;
+  logic [7:0]          estimate_clk;
   logic [7:0][11:0]    h;
   logic [3:0]          h_issued;
   logic                h_issue;
@@ -82,6 +88,9 @@ module irc_pilot (
   logic [3:0][12:0]    next_e_re;
   logic [3:0][12:0]    next_e_im;
   logic                load;
+  logic                residual_load;
+  logic                residual_clk;
+  logic                next_residual_clk;
   logic                mac_active;
   logic [2:0]          mac_step;
   logic                lower_busy;
@@ -99,7 +108,10 @@ module irc_pilot (
 
   // Output buffer and scaling
   out_state_t          out_state;
+  logic [15:0]         entry_load;
+  logic [15:0]         entry_clk;
   logic [15:0][25:0]   out_value;
+  logic                drain_clk;
   logic [7:0][11:0]    out_h;
   logic [4:0]          scale_issued;
   logic                scale_issue;
@@ -212,15 +224,26 @@ module irc_pilot (
   end
 
   // Word register
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  irc_clock_gate u_word_gate (
+    .clk(gated_clk),
+    .enable(rd_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
+    end else begin
+      word <= rd_data;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_sum <= 1'b0;
       word_ready <= 1'b0;
     end else begin
-      if (rd_valid) begin
-        word <= rd_data;
-      end
       word_sum <= rd_valid && (phase == PHASE_SUM);
       if (rd_valid && (phase != PHASE_SUM)) begin
         word_ready <= 1'b1;
@@ -244,12 +267,32 @@ module irc_pilot (
   end
 
   // First pass sums
+  // The sums are cleared one cycle after the RB opens, so that their gate takes a
+  // register as enable. They are not read before the scaling phase, and the first
+  // word arrives at least four cycles after the RB opens.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      sums_clear <= 1'b0;
+    end else begin
+      sums_clear <= enter_sum;
+    end
+  end
+
+  assign sums_load = sums_clear || word_sum;
+
+  irc_clock_gate u_sums_gate (
+    .clk(gated_clk),
+    .enable(sums_load),
+    .test_enable(scan_en),
+    .gated_clk(sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sums <= '0;
-    end else if (enter_sum) begin
+    end else if (sums_clear) begin
       sums <= '0;
-    end else if (word_sum) begin
+    end else begin
       for (int i = 0; i < 8; i++) begin
         sums[i] <= sums[i]
                  + (last_odd ? 17'd0 : 17'($signed(word[48 * (i / 2) + 12 * (i % 2) +: 12])))
@@ -271,12 +314,28 @@ module irc_pilot (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      h <= '0;
-    end else if (result_valid && result_tag[4]) begin
-      h[result_tag[2:0]] <= result_value[11:0];
+  // Channel estimate, one gate per antenna part
+  for (genvar i = 0; i < 8; i++) begin : g_estimate
+    logic [11:0] value;
+
+    assign estimate_load[i] = result_valid && result_tag[4] && (result_tag[2:0] == 3'(i));
+
+    irc_clock_gate u_estimate_gate (
+      .clk(gated_clk),
+      .enable(estimate_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(estimate_clk[i])
+    );
+
+    always_ff @(posedge estimate_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= result_value[11:0];
+      end
     end
+
+    assign h[i] = value;
   end
 
   // Residuals of the two slots of a word
@@ -297,24 +356,53 @@ module irc_pilot (
     if (!rst_n) begin
       mac_active <= 1'b0;
       mac_step <= '0;
-      e_re <= '0;
-      e_im <= '0;
-      next_e_re <= '0;
-      next_e_im <= '0;
     end else if (load) begin
       mac_active <= 1'b1;
       mac_step <= '0;
-      e_re <= low_re;
-      e_im <= low_im;
-      next_e_re <= high_re;
-      next_e_im <= high_im;
     end else if (mac_active) begin
       mac_active <= (mac_step != 3'd7);
       mac_step <= mac_step + 3'd1;
-      if (mac_step == 3'd3) begin
-        e_re <= next_e_re;
-        e_im <= next_e_im;
-      end
+    end
+  end
+
+  // Residuals in use, loaded with the low slot and at step 3 with the high slot
+  assign residual_load = load || (mac_active && (mac_step == 3'd3));
+
+  irc_clock_gate u_residual_gate (
+    .clk(gated_clk),
+    .enable(residual_load),
+    .test_enable(scan_en),
+    .gated_clk(residual_clk)
+  );
+
+  always_ff @(posedge residual_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_re <= '0;
+      e_im <= '0;
+    end else if (load) begin
+      e_re <= low_re;
+      e_im <= low_im;
+    end else begin
+      e_re <= next_e_re;
+      e_im <= next_e_im;
+    end
+  end
+
+  // High slot residuals
+  irc_clock_gate u_next_residual_gate (
+    .clk(gated_clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(next_residual_clk)
+  );
+
+  always_ff @(posedge next_residual_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_e_re <= '0;
+      next_e_im <= '0;
+    end else begin
+      next_e_re <= high_re;
+      next_e_im <= high_im;
     end
   end
 
@@ -323,6 +411,7 @@ module irc_pilot (
   ) u_mac_lower (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .drain(drain),
     .issue(mac_active),
     .step(mac_step[1:0]),
@@ -338,6 +427,7 @@ module irc_pilot (
   ) u_mac_upper (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .drain(drain),
     .issue(mac_active),
     .step(mac_step[1:0]),
@@ -375,29 +465,65 @@ module irc_pilot (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_state <= OUT_EMPTY;
-      out_value <= '0;
-      out_h <= '0;
-      rb_index <= '0;
       scale_issued <= '0;
     end else if (drain_start) begin
       out_state <= OUT_SCALE;
-      out_h <= h;
-      rb_index <= acc_rb;
       scale_issued <= '0;
     end else begin
       if (scale_issue) begin
         scale_issued <= scale_issued + 5'd1;
       end
-      if (result_valid && !result_tag[4]) begin
-        out_value[result_tag[3:0]] <= result_value;
-        if (result_tag[3:0] == 4'd15) begin
-          out_state <= OUT_FULL;
-        end
+      if (result_valid && !result_tag[4] && (result_tag[3:0] == 4'd15)) begin
+        out_state <= OUT_FULL;
       end
       if (rb_valid && rb_ready) begin
         out_state <= OUT_EMPTY;
       end
     end
+  end
+
+  // RB index and h for the hand-off, taken as the drain starts
+  irc_clock_gate u_drain_gate (
+    .clk(gated_clk),
+    .enable(drain_start),
+    .test_enable(scan_en),
+    .gated_clk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_h <= '0;
+      rb_index <= '0;
+    end else begin
+      out_h <= h;
+      rb_index <= acc_rb;
+    end
+  end
+
+  // Output buffer, one gate per entry
+  // A scaled result only arrives while the buffer is filling, so the entry
+  // enables leave out the drain start.
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic [25:0] value;
+
+    assign entry_load[i] = result_valid && !result_tag[4] && (result_tag[3:0] == 4'(i));
+
+    irc_clock_gate u_entry_gate (
+      .clk(gated_clk),
+      .enable(entry_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= result_value;
+      end
+    end
+
+    assign out_value[i] = value;
   end
 
   // The next RB's h waits for the end of the drain, so its MAC pass finds the accumulators free
@@ -409,6 +535,7 @@ module irc_pilot (
   irc_pilot_norm u_norm (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_tag(issue_tag),
     .issue_value(issue_value),

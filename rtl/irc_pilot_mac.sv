@@ -9,6 +9,7 @@ module irc_pilot_mac #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    drain,
   input  logic                    issue,
   input  logic [1:0]              step,
@@ -42,6 +43,9 @@ module irc_pilot_mac #(
   logic               energy;
   logic [3:0][30:0]   acc_re;
   logic [3:0][30:0]   acc_im;
+  logic               product_clk;
+  logic               ring_load;
+  logic               ring_clk;
 
   // Operand select
   assign energy = (step == 2'd3);
@@ -90,20 +94,31 @@ module irc_pilot_mac #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+    end else begin
+      busy <= issue;
+    end
+  end
+
+  irc_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       diagonal <= 1'b0;
       m1 <= '0;
       m2 <= '0;
       m3 <= '0;
       m4 <= '0;
     end else begin
-      busy <= issue;
-      if (issue) begin
-        diagonal <= energy;
-        m1 <= 26'(a1) * 26'(b1);
-        m2 <= 26'(a2) * 26'(b2);
-        m3 <= 26'(a3) * 26'(b3);
-        m4 <= 26'(a4) * 26'(b4);
-      end
+      diagonal <= energy;
+      m1 <= 26'(a1) * 26'(b1);
+      m2 <= 26'(a2) * 26'(b2);
+      m3 <= 26'(a3) * 26'(b3);
+      m4 <= 26'(a4) * 26'(b4);
     end
   end
 
@@ -112,14 +127,23 @@ module irc_pilot_mac #(
   assign sum_im = diagonal ? $signed(acc_im[0]) + 31'(m3) + 31'(m4)
                            : $signed(acc_im[0]) + 31'(m3) - 31'(m4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign ring_load = drain || busy;
+
+  irc_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(ring_load),
+    .test_enable(scan_en),
+    .gated_clk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
     end else if (drain) begin
       acc_re <= {31'd0, acc_re[3:1]};
       acc_im <= {31'd0, acc_im[3:1]};
-    end else if (busy) begin
+    end else begin
       acc_re <= {sum_re, acc_re[3:1]};
       acc_im <= {sum_im, acc_im[3:1]};
     end

@@ -2,6 +2,7 @@
 module irc_pilot_norm (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               issue_valid,
   input  logic [4:0]         issue_tag,
   input  logic signed [30:0] issue_value,
@@ -12,6 +13,7 @@ module irc_pilot_norm (
 );
 
   logic [15:0]           recip;
+  logic                  issue_clk;
   logic [3:0][34:0]      partial;
 
   // The rounding bits and the sign copies above the result are dropped
@@ -24,19 +26,30 @@ module irc_pilot_norm (
     .recip(recip)
   );
 
-  // Four 31x4 partial products, short enough to follow the operand select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+    end else begin
+      result_valid <= issue_valid;
+    end
+  end
+
+  // Four 31x4 partial products, short enough to follow the operand select
+  irc_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_valid),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_tag <= '0;
       partial <= '0;
     end else begin
-      result_valid <= issue_valid;
-      if (issue_valid) begin
-        result_tag <= issue_tag;
-        for (int k = 0; k < 4; k++) begin
-          partial[k] <= 35'(issue_value) * 35'($signed({1'b0, recip[4 * k +: 4]}));
-        end
+      result_tag <= issue_tag;
+      for (int k = 0; k < 4; k++) begin
+        partial[k] <= 35'(issue_value) * 35'($signed({1'b0, recip[4 * k +: 4]}));
       end
     end
   end
