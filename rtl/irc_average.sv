@@ -47,6 +47,8 @@ module irc_average
   logic        finish;
   logic        hand_off;
   logic        valid;
+  logic        start_clk;
+  logic        hand_off_clk;
 
   // Memory port
   logic        mem_en;
@@ -84,16 +86,10 @@ module irc_average
       waiting <= 1'b0;
       block <= '0;
       slot <= '0;
-      base <= '0;
-      factor <= '0;
-      restart <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
       block <= '0;
       slot <= '0;
-      base <= 6'(pil_rb_index) * 6'd10;
-      restart <= restart_now;
-      factor <= restart_now ? 9'd256 : 9'd256 - 9'(desc.alpha);
     end else if (busy) begin
       if (slot == 3'd4) begin
         slot <= '0;
@@ -107,6 +103,26 @@ module irc_average
       end
     end else if (hand_off) begin
       waiting <= 1'b0;
+    end
+  end
+
+  // RB's address and factor, taken as the RB starts
+  irc_clock_gate u_start_gate (
+    .clk(gated_clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      factor <= '0;
+      restart <= 1'b0;
+    end else begin
+      base <= 6'(pil_rb_index) * 6'd10;
+      restart <= restart_now;
+      factor <= restart_now ? 9'd256 : 9'd256 - 9'(desc.alpha);
     end
   end
 
@@ -132,14 +148,27 @@ module irc_average
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_valid <= 1'b0;
-      rb_index <= '0;
-      rb_h <= '0;
     end else if (hand_off) begin
       rb_valid <= 1'b1;
-      rb_index <= pil_rb_index;
-      rb_h <= pil_h;
     end else if (rb_ready) begin
       rb_valid <= 1'b0;
+    end
+  end
+
+  irc_clock_gate u_hand_off_gate (
+    .clk(gated_clk),
+    .enable(hand_off),
+    .test_enable(scan_en),
+    .gated_clk(hand_off_clk)
+  );
+
+  always_ff @(posedge hand_off_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_index <= '0;
+      rb_h <= '0;
+    end else begin
+      rb_index <= pil_rb_index;
+      rb_h <= pil_h;
     end
   end
 
