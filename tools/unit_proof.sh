@@ -19,6 +19,25 @@ work=$(realpath "$folder")
 mkdir -p "$work/in" "$work/synth"
 cd "$work"
 
+# Parameters as the block sets them (EQ_DEFAULTS="LANES=2"): the module's defaults are changed
+# in a copy that both sides read, because synth.tcl takes no parameters.
+if [ -n "${EQ_DEFAULTS:-}" ]; then
+  mkdir -p rtl
+  for file in "${files[@]}"; do
+    cp "$file" rtl/
+  done
+  files=("${files[@]/#$root\/rtl/$work/rtl}")
+  source_file=$(grep -l "^module $top\b" rtl/*.sv)
+  for setting in $EQ_DEFAULTS; do
+    name=${setting%%=*}
+    sed -i -E "s/(parameter[^=;]*\b$name\s*=\s*)[^,;) ]+/\1${setting#*=}/" "$source_file"
+    grep -qE "parameter[^=;]*\b$name\s*=\s*${setting#*=}\b" "$source_file" || { echo "$top: no parameter $name"; exit 4; }
+  done
+  root_rtl=$work
+else
+  root_rtl=$root
+fi
+
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
   libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
@@ -33,11 +52,11 @@ synth_files=("${files[@]}")
 if [ -n "${EQ_PATCH:-}" ]; then
   mkdir -p changed
   for file in "${files[@]}"; do
-    mkdir -p "changed/$(dirname "${file#$root/}")"
-    cp "$file" "changed/${file#$root/}"
+    mkdir -p "changed/$(dirname "${file#$root_rtl/}")"
+    cp "$file" "changed/${file#$root_rtl/}"
   done
   patch -s -p1 -d changed < "$root/$EQ_PATCH" > patch.log 2>&1 || { cat patch.log; exit 4; }
-  synth_files=("${files[@]/#$root/$work/changed}")
+  synth_files=("${files[@]/#$root_rtl/$work/changed}")
 fi
 
 # Synthesis of the module alone, with the block's settings and one clock at the block's period
