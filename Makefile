@@ -265,6 +265,14 @@ signoff: gds views eco views-b
 	$(MAKE) --no-print-directory checks-b || status=1; \
 	exit $$status
 
+# Power of both steppings' sign-off runs by cell class and by unit, from the power table of each
+# run and its final DEF. It rebuilds nothing and fails on a missing table or a total unlike the report's.
+.PHONY: power-summary
+
+power-summary:
+	python3 -B scripts/power_summary.py $(BUILD)/signoff/$(DESIGN):$(BUILD)/final/$(DESIGN).def \
+	  $(BUILD)/signoff/$(DESIGN)-b:$(B_DIR)/final/$(DESIGN).def
+
 # The kit's extra DRC rules on both steppings' final GDS, outside the whole run
 # The sign-off configurations leave the extra rules out, as a release of this size does, so this
 # target runs sign-off's drc check on copies of them with the extra rules on. It rebuilds nothing.
@@ -311,6 +319,21 @@ MUTANTS ?= 100 26 26-through 101 103 26-through::banks 103::banks
 .PHONY: mutant-equivalence
 mutant-equivalence:
 	bash tools/mutant_equivalence.sh $(BUILD)/mutant_equivalence $(MUTANTS)
+
+# Modules that hold the registers which sign-off's RTL check leaves to random cycles, each synthesized
+# alone and proved equal to its RTL, with the block's parameters (runs/rtl_check_points.rst)
+UNIT_PROOFS ?= irc_average_update irc_average irc_lane irc_combine:LANES=2 irc_llr_calc irc_demap \
+  irc_pilot_mac irc_pilot_mac:UPPER=1 irc_pilot_norm irc_pilot
+.PHONY: unit-equivalence
+unit-equivalence:
+	@failed=0; \
+	for entry in $(UNIT_PROOFS); do \
+	  top=$${entry%%:*}; settings=$${entry#$$top}; \
+	  EQ_THREADS=$(THREADS) EQ_DEFAULTS="$${settings#:}" \
+	    bash tools/unit_proof.sh $(BUILD)/unit_equivalence/$${entry//[:=]/_} $$top | grep -v FLOW-046 \
+	    || { echo "FAIL $$entry"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # The committed ROM package must be the one that the solver program writes.
 model:
