@@ -462,6 +462,24 @@ inverse square root, so one Newton step leaves about 0.04% and each weight
 passes through two inverse roots, and the rounding of the roughly 30 MACs on
 the longest path adds less than one LSB each, scaled by at most 2.
 
+Netlist against the RTL
+-----------------------
+
+Sign-off's rtl check compares the final netlist with the RTL register by
+register. On release 1.0 it proves every output, clock, reset and macro
+input, but leaves 1,191 of its 36,086 compare points on stepping A (1,228 on
+stepping B) to 20,000 random cycles, which find no difference. All of them
+are bits of multiplier pipelines: the averager's update multipliers
+(``u_update_re``, ``u_update_im``), the lanes' products, the pilot unit's
+MACs, normalizer and result registers, and the demapper's LLR scaling. We
+close the gap at the ports instead. The equivalence step proves stepping A's
+final netlist equal to the RTL at every output and macro pin with the
+registers free, and ``make unit-equivalence`` proves each of these modules,
+synthesized alone with the block's parameters, equal to its RTL from reset.
+A claim register by register gives no answer there, because synthesis
+drops register bits that nothing reads, so the rtl check's note stays as it
+is (runs/rtl_check_points.rst).
+
 Stepping B
 ----------
 

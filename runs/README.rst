@@ -29,4 +29,8 @@ Record                       Subject
 ``drc_extra.rst``            the kit's extra DRC rules on both steppings' final GDS
 ``mutants.rst``              the surviving mutants of the default draw and their
                              equivalence runs
+``power_1_1.rst``            release 1.0's power by cell class and by unit, both
+                             steppings, as the baseline of release 1.1
+``rtl_check_points.rst``     the registers that sign-off's RTL check leaves to
+                             random cycles, and their equivalence runs
 ===========================  ==========================================================
