@@ -31,4 +31,8 @@ Record                       Subject
                              equivalence runs
 ``gate_enables.rst``         clock gate enables after reset in the four-state run, and
                              each gate's enable-1 cycles on the workload run
+``power_1_1.rst``            release 1.0's power by cell class and by unit, both
+                             steppings, as the baseline of release 1.1
+``rtl_check_points.rst``     the registers that sign-off's RTL check leaves to
+                             random cycles, and their equivalence runs
 ===========================  ==========================================================
