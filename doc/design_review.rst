@@ -147,3 +147,53 @@ Second review
        read-out has read its last word; the lanes and, through the hold-off,
        the sample input wait.
      - ``+test=backpressure``.
+
+Release 1.1 review
+------------------
+
+Register-bank clock gating changed the clock structure, so the plan for it
+was reviewed in the same way before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - With a gate on every configuration register, a configuration leaf
+       clocks only when a packet writes that register, so stepping B's 16
+       new flops on such a leaf never see the diagonal-load write and the
+       ECO netlist differs from the patched RTL. Gates of their own would
+       change the frozen clock tree.
+     - high
+     - The configuration registers and the configuration unit's descriptor
+       latch stay ungated with hold multiplexers; stepping A keeps at least
+       16 free leaf pins on their leaves; stepping B's patch writes the new
+       field and its copy as hold-multiplexer registers.
+     - Stepping B's equivalence proof against the patched RTL and its cases
+       (a diagonal-load write, then a subframe that uses it); the ECO's
+       instance count and the frozen clock tree at sign-off.
+   * - R12
+     - An enable decoded from a register without reset is unknown after
+       reset, so its bank's gated clock and flops are unknown; the
+       four-state bench passes when that bank reaches no control output in
+       its short run.
+     - medium
+     - Every enable comes from registers with a reset, or is ANDed with one.
+       A check beside the four-state bench reads every gate's enable.
+     - ``make check-gate-enables`` on the RTL and on both steppings' final
+       netlists, part of ``make signoff``; seen failing on a copy with an
+       unreset term in one enable (runs/gate_enables.rst).
+   * - R13
+     - A descriptor copy gated by the parser's write strobe reloads
+       subframe n's descriptor when a packet changes the modulation in the
+       middle of n, so n's later RBs use the new modulation.
+     - medium
+     - A descriptor copy is gated by the handshake that loads it (the
+       subframe's open event or its first RB), never by a register write.
+     - ``+test=packets`` (a configuration write in the middle of a subframe),
+       cycle-identical with the reference model.
