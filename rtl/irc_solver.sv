@@ -56,6 +56,13 @@ module irc_solver
 
   logic gated_clk;
   logic gate_enable;
+  logic rb_clk;
+  logic rb_start;
+  logic diagonal_clk;
+  logic diagonal_update;
+  logic diagonal_pass;
+  logic scale_clk;
+  logic scale_load;
 
   state_t state;
   logic [2:0] rb_current;
@@ -191,14 +198,39 @@ module irc_solver
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Running OR of the diagonals, cleared while idle
+  assign diagonal_pass = staged_valid && staged_entry < 4'(PASS1_READS);
+  assign diagonal_update = (state == IDLE) || diagonal_pass;
+
+  irc_clock_gate u_diagonal_gate (
+    .clk(gated_clk),
+    .enable(diagonal_update),
+    .test_enable(scan_en),
+    .gated_clk(diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal_or <= '0;
+    end else begin
+      diagonal_or <= state == IDLE ? 33'd0 : scale_source;
+    end
+  end
+
+  // Exponent
+  assign scale_load = (state != IDLE) && diagonal_pass;
+
+  irc_clock_gate u_scale_gate (
+    .clk(gated_clk),
+    .enable(scale_load),
+    .test_enable(scan_en),
+    .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
       scale <= '0;
-    end else if (state == IDLE) begin
-      diagonal_or <= '0;
-    end else if (staged_valid && staged_entry < 4'(PASS1_READS)) begin
-      diagonal_or <= scale_source;
+    end else begin
       scale <= scale_next;
     end
   end
@@ -281,11 +313,29 @@ module irc_solver
   // Sequencer
   assign program_next = program_word(pc);
 
+  // RB taken from the averager
+  assign rb_start = state == IDLE && avg_rb_valid;
+
+  irc_clock_gate u_rb_gate (
+    .clk(gated_clk),
+    .enable(rb_start),
+    .test_enable(scan_en),
+    .gated_clk(rb_clk)
+  );
+
+  always_ff @(posedge rb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_current <= '0;
+      cov_base <= '0;
+    end else begin
+      rb_current <= avg_rb_index;
+      cov_base <= 6'(avg_rb_index * 10);
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      rb_current <= '0;
-      cov_base <= '0;
       pc <= '0;
       store_count <= '0;
     end else begin
@@ -293,8 +343,6 @@ module irc_solver
         IDLE: begin
           if (avg_rb_valid) begin
             state <= LOAD;
-            rb_current <= avg_rb_index;
-            cov_base <= 6'(avg_rb_index * 10);
           end
         end
         LOAD: begin
@@ -349,6 +397,7 @@ module irc_solver
   irc_solver_loop u_loop (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .next_word(next_word),
     .load_en(load_en),
     .load_index(load_index),

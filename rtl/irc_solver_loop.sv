@@ -12,6 +12,7 @@ module irc_solver_loop
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  instruction_t next_word,
   input  logic         load_en,
   input  logic [4:0]   load_index,
@@ -413,24 +414,35 @@ module irc_solver_loop
   // The unit testbench checks every write through this name
   assign write_data = write_copy[0];
 
+  // Register file, one clock gate per entry. The entry select comes from
+  // registers, so each gate's enable settles early in the cycle and the write
+  // data reaches the flops without a hold multiplexer.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       write_enable[i] = load_en ? (load_index == 5'(i)) : destination_q[i];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 32; i++) begin
-        register_file[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 32; i++) begin
-        if (write_enable[i]) begin
-          register_file[i] <= write_copy[i / GROUP];
-        end
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] word;
+
+    irc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(write_enable[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= write_copy[i / GROUP];
       end
     end
+
+    assign register_file[i] = word;
   end
 
 endmodule
