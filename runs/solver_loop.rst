@@ -202,3 +202,71 @@ The covariance load stage was moved one register further from the memory
 shift ahead of the rounding, which took its slack from 1.54 to 3.95 ns at
 global placement. The load gains two cycles of latency an RB, which the
 solver's budget of 220 cycles absorbs.
+
+Register-file clock gates
+-------------------------
+
+In release 1.1 each of the 32 register-file entries has its own clock gate
+below the solver's unit gate. The gate of entry i is enabled by the write
+select ``load_en ? load_index == i : destination_q[i]``, one level of decode
+after registers with a reset, and the write data goes straight to the
+entries' D pins. The hold multiplexer, an a22oi gate in front of each of the
+1,024 flip-flops, has therefore left the end of stage 2. The loop keeps its
+two stages, and every write keeps its value and cycle. The diagonal OR, the
+exponent and the RB's index and covariance base got gates of their own in
+the same change (commit 3a57022), outside the loop.
+
+``make loop-slack`` was run on the RTL before the change (commit e397763) and
+after it. Both netlists were also taken through the flow's resizing and
+detailed placement (``3_place``), which ``make loop-slack`` stops short of,
+and timed there with the same script. Slack is in ns at the slow corner with
+ideal clocks:
+
+=========================================  =======  =======  =====================
+Netlist and timing                         Stage 1  Stage 2  Covariance load stage
+=========================================  =======  =======  =====================
+before, synthesized, scan flip-flops       2.392    2.176    4.569
+after, synthesized, scan flip-flops        2.390    2.025    4.570
+before, global placement                   0.284    0.778    4.040
+after, global placement                    0.841    0.593    4.111
+before, detailed placement                 0.510    0.866    4.026
+after, detailed placement                  0.846    0.755    4.078
+=========================================  =======  =======  =====================
+
+Stage 2 lost 0.11 to 0.19 ns. Without the multiplexers, each bit of a
+write-data copy drives the D pins of its eight entries by itself. Synthesis
+left the last saturation gate at the smallest drive, which its estimate
+without wires allows. At global placement that gate drives 0.068 pF with a
+1.04 ns slew, and the slow edge also raises the scan flip-flop's setup time
+from 0.39 to 0.58 ns::
+
+     4    0.017    0.079    0.264    4.880 v _117841_/X (sg13g2_a21o_2)
+     8    0.068    1.041    0.854    5.734 ^ _117870_/Y (sg13g2_o21ai_1)
+                   1.042    0.023    5.756 ^ u_solver.u_loop.g_entry[0].word[30]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                           -0.578    6.350   library setup time
+
+The flow's repair after global placement splits that net with a buffer, which
+brings the stage to 0.755 ns, still 0.11 ns below its figure before the
+change.
+
+Stage 1 has the same logic as before and gained 0.34 to 0.56 ns. The register
+file lost about 2,000 cells of multiplexers and decode, so the read port
+spans shorter wires. The NAND4 and OR4 gates at the end of the read
+multiplexer drive 0.026 and 0.007 pF after the change, against 0.052 and
+0.067 pF before. Stage 1 was the worse stage before and stage 2 is now, so the
+loop's worst stage gained 0.309 ns at global placement (0.284 to 0.593) and
+0.245 ns at detailed placement (0.510 to 0.755).
+
+The gates' enables end in clock-gating checks, which the loop script does not
+report. At detailed placement the latest enable among the solver's gates (the
+RB gate, from the averager's ``rb_valid``) has 4.134 ns of slack, and the
+latest register-file entry gate 4.786 ns, both with ideal clocks. The gate
+takes the clock about 0.45 to 0.6 ns ahead of its flip-flops once the tree is
+built, which these margins cover. Synthesis gives 72,136 cells after the
+change against 74,247 before, with 40 clock gates in place of 5 and the same
+10,874 registers.
+
+The clock tree, routing and the derate on real wires were not applied to
+these figures. Eight write-data copies of four entries each would halve the
+fan-out at the end of stage 2, at the cost of four more copies of the
+saturation logic, and were not tried.
