@@ -336,6 +336,7 @@ module irc_ingest
   irc_re_table u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(opening),
     .wr_en(store & is_data),
     .wr_symbol(head_symbol),

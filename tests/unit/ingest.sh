@@ -10,7 +10,9 @@ sram="${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_sra
 models=(
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$root/tb/models/sg13g2_slgcp_1.v"
 )
+config="$root/tb/unit/ingest.vlt"
 for model in "${models[@]}"; do
   if [ ! -f "$model" ]; then
     echo "missing SRAM model $model" >&2
@@ -21,6 +23,7 @@ done
 sources=(
   "$rtl/irc_pkg.sv"
   "$rtl/irc_reset_sync.sv"
+  "$rtl/irc_clock_gate.sv"
   "$rtl/irc_sram_256x48.sv"
   "$rtl/irc_crc16.sv"
   "$rtl/irc_ingest_skid.sv"
@@ -39,8 +42,8 @@ mkdir -p "$build"
 lint_log="$build/lint.log"
 : >"$lint_log"
 for top in irc_ingest irc_config; do
-  verilator --lint-only -Wall -DFUNCTIONAL --top-module "$top" \
-    "${sources[@]:0:11}" "${models[@]}" >>"$lint_log" 2>&1 || true
+  verilator --lint-only -Wall -DFUNCTIONAL --top-module "$top" "$config" \
+    "${sources[@]:0:12}" "${models[@]}" >>"$lint_log" 2>&1 || true
 done
 if grep -E '^%(Warning|Error)' "$lint_log" | grep -v -E 'RM_IHPSG13|irc_pkg\.sv:.*UNUSEDPARAM|UNUSEDPARAM: .*irc_pkg\.sv|Exiting due to' | grep -q .; then
   grep -E '^%(Warning|Error)' "$lint_log" | grep -v -E 'RM_IHPSG13|irc_pkg\.sv:.*UNUSEDPARAM|UNUSEDPARAM: .*irc_pkg\.sv|Exiting due to' >&2
@@ -50,7 +53,7 @@ fi
 
 # Build and run the bench
 verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
-  --top-module irc_ingest_tb --Mdir "$build/obj" -o irc_ingest_tb \
+  --top-module irc_ingest_tb --Mdir "$build/obj" -o irc_ingest_tb "$config" \
   "${sources[@]}" "${models[@]}" >"$build/build.log" 2>&1 || {
   cat "$build/build.log" >&2
   exit 1
