@@ -1,9 +1,10 @@
-// Four-entry queue of subframe events to the demapper, head in registers
+// Four-entry queue of subframe events to the demapper, each entry on its own gated clock
 module irc_event_queue
   import irc_pkg::*;
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       push,
   input  logic       push_kind,
@@ -24,33 +25,56 @@ module irc_event_queue
   logic [ENTRY_W-1:0] entry [DEPTH];
   logic [ENTRY_W-1:0] push_entry;
   logic               pop;
-  logic [2:0]         fill;
+  logic [1:0]         write_index;
+  logic [1:0]         read_index;
 
   assign push_entry = {push_kind, push_seq, push_desc};
   assign pop = evt_valid & evt_ready;
 
-  // Entries shift toward the head on a pop
-  assign fill = pop ? count - 3'd1 : count;
-
+  // Pointers and fill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= '0;
-      end
+      write_index <= '0;
+      read_index <= '0;
       count <= 3'd0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push && fill == 3'(i)) begin
-          entry[i] <= push_entry;
-        end else if (pop && i < DEPTH - 1) begin
-          entry[i] <= entry[i+1];
-        end
+      if (push) begin
+        write_index <= write_index + 2'd1;
       end
-      count <= fill + {2'd0, push};
+      if (pop) begin
+        read_index <= read_index + 2'd1;
+      end
+      count <= count - 3'(pop) + 3'(push);
     end
   end
 
+  // Entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic               entry_load;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] stored;
+
+    assign entry_load = push && write_index == 2'(i);
+
+    irc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= push_entry;
+      end
+    end
+
+    assign entry[i] = stored;
+  end
+
   assign evt_valid = count != 3'd0;
-  assign {evt_kind, evt_seq, evt_desc} = entry[0];
+  assign {evt_kind, evt_seq, evt_desc} = entry[read_index];
 
 endmodule

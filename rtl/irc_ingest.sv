@@ -407,6 +407,7 @@ module irc_ingest
   irc_event_queue u_events (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(event_stage_valid[1]),
     .push_kind(event_stage_kind[1]),
     .push_seq(event_stage_seq[1]),
