@@ -65,6 +65,8 @@ module irc_re_buffer
   logic [191:0] read_data;
 
   // Write stage
+  // The slot and data are taken in every cycle, because they are used only
+  // in a cycle that write_pending marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -72,10 +74,8 @@ module irc_re_buffer
       write_data <= '0;
     end else begin
       write_pending <= wr_valid;
-      if (wr_valid) begin
-        write_slot <= wr_slot;
-        write_data <= wr_data;
-      end
+      write_slot <= wr_slot;
+      write_data <= wr_data;
     end
   end
 
@@ -92,6 +92,10 @@ module irc_re_buffer
   end
 
   for (genvar a = 0; a < NUM_ANT; a++) begin : g_antenna
+    logic        data_clk;
+    logic        upper_pin;
+    logic [23:0] data_pins;
+
     // The macros' setup is large and the pair sits far from the requesters,
     // so every pin is driven by one of the pair's own registers.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -99,18 +103,33 @@ module irc_re_buffer
         pin_select[a] <= '0;
         pin_write[a] <= 1'b0;
         pin_addr[a] <= '0;
-        pin_upper[a] <= 1'b0;
-        pin_data[a] <= '0;
       end else begin
         pin_select[a] <= select_next;
         pin_write[a] <= write_pending;
         pin_addr[a] <= addr_next;
-        if (write_pending) begin
-          pin_upper[a] <= write_slot[0];
-          pin_data[a] <= write_data[24*a +: 24];
-        end
       end
     end
+
+    // Write data pins
+    irc_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(write_pending),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_pin <= 1'b0;
+        data_pins <= '0;
+      end else begin
+        upper_pin <= write_slot[0];
+        data_pins <= write_data[24*a +: 24];
+      end
+    end
+
+    assign pin_upper[a] = upper_pin;
+    assign pin_data[a] = data_pins;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       irc_sram_256x48 u_sram (
