@@ -138,6 +138,7 @@ module irc_ingest
   logic [15:0] dropped_count;
   logic [15:0] stray_count;
   logic [15:0] subframes;
+  logic        subframes_clk;
   logic        parser_crc_error;
   logic [1:0]  parser_bad_packets;
   logic [15:0] reg_value;
@@ -459,7 +460,6 @@ module irc_ingest
       bad_packets <= '0;
       dropped_count <= '0;
       stray_count <= '0;
-      subframes <= '0;
     end else begin
       if (parser_crc_error && crc_errors != 16'hFFFF) begin
         crc_errors <= crc_errors + 16'd1;
@@ -473,9 +473,25 @@ module irc_ingest
       if (stray && stray_count != 16'hFFFF) begin
         stray_count <= stray_count + 16'd1;
       end
-      if (opening) begin
-        subframes <= subframes + 16'd1;
-      end
+    end
+  end
+
+  // Subframe counter
+  // It counts one edge after the opening beat, enabled by the registered
+  // desc_latch. No read sees the delay, because two openings are never adjacent
+  // and a register read takes its value in the cycle after a packet byte.
+  irc_clock_gate u_subframes_gate (
+    .clk(clk),
+    .enable(desc_latch),
+    .test_enable(scan_en),
+    .gated_clk(subframes_clk)
+  );
+
+  always_ff @(posedge subframes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      subframes <= '0;
+    end else begin
+      subframes <= subframes + 16'd1;
     end
   end
 
