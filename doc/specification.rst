@@ -353,13 +353,289 @@ LLR or status word are both waiting, the response goes first.
 Clock gating
 ------------
 
-``irc_clock_gate`` wraps sg13g2_slgcp_1, with ``scan_en`` on its test
-enable. The pilot unit, averager, solver, lanes and the demapper's
-accumulation and read-out logic each have a gate that is open while the unit
-has work: its input hand-off is valid, it is busy, or its output hand-off is
-not empty. The input skid buffer, framing, parser, configuration registers,
-response queue, event queue, output skid buffer and reset synchronizer are on
-ungated clocks, because they answer the ports at any time.
+Most registers of the block load a few times a subframe, and the kit has no
+enable flip-flop. A register that holds its value therefore carries a hold
+multiplexer and still takes every clock edge, and in release 1.0 the clock
+pins of such registers drew most of the block's power. The clock is now
+gated at two levels. A unit gate stops a whole unit between subframes, and a
+bank gate gives each group of flops that shares one load enable a clock of
+its own, which rises only in the cycles where the group loads. A register on
+a bank gate takes its D input at every edge of that clock and has no hold
+multiplexer. There are 188 gates: 5 unit gates and 183 bank gates.
+
+Every gate is an ``irc_clock_gate``, which wraps sg13g2_slgcp_1 (a latch that
+takes the enable while the clock is low, and an AND). Its test enable is on
+``scan_en``, so shift mode clocks every flop.
+
+The pilot unit, averager, solver, lanes and the demapper's accumulation and
+read-out logic each have a unit gate that is open while the unit has work:
+its input hand-off is valid, it is busy, or its output hand-off is not empty.
+The bank gates in these units take the unit's gated clock, so such a bank
+has two gates in series on its clock path. The demapper's descriptor copy
+and open group are the exception, because they sit with its event and status
+logic on the ungated clock. The ingest has no unit gate, and its bank gates
+take ``clk_core`` directly.
+
+Port-facing logic
+~~~~~~~~~~~~~~~~~
+
+The input skid buffer, parser, configuration registers, response queue,
+output skid buffer and reset synchronizer are on ungated leaves, because
+they answer the ports at any time. A gate that stopped them could leave
+``smp_ready`` high while no register captures the beat, or present the same
+output word again in every cycle once ``llr_ready`` rises. The ingest's bank
+gates do not touch this logic. They clock only its storage (the (symbol, RB)
+table, the RE buffer's write data pins, the event queue entries and the
+subframe counter), and the framing, pointers and flags around it keep the
+ungated clock.
+
+Configuration registers and descriptor copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers and the descriptor register in ``irc_config`` are
+not gated, although their width and load rate would pay for a gate. They
+keep their hold multiplexers on ungated ``clk_core`` leaves, as in release
+1.0, because stepping B's 16 new flops (DIAG_LOAD and its descriptor copy)
+must join existing ungated leaves there while the clock tree stays fixed,
+and a write to DIAG_LOAD must reach them. On a leaf behind a gate that opens
+only for another register's write, they would never see that write. Stepping
+A keeps at least 16 free leaf pins on the leaves of these registers.
+
+A descriptor copy inside a unit is loaded by the handshake that brings its
+subframe or RB, never by the parser's write strobe, so a packet in the middle
+of subframe n changes only later subframes. The event queue entry takes the
+descriptor at its push, two cycles after the opening beat. The demapper's
+copy loads when it takes the subframe's open event, and the averager's
+restart flag and factor load at the RB's start. The pilot unit and solver
+read the descriptor register itself, which is stable from a subframe's first
+RE until the next subframe's first RE.
+
+Smallest bank worth a gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Area. A gate is 30.84 um2 (one cell). The hold multiplexer of one bit comes
+out of synthesis as 1.5 to 2 simple cells (nand2 7.26, o21ai 9.07, a22oi 10.85,
+inv 5.44 um2), or about 11 to 18 um2. A gate therefore saves area from 3 bits
+on and cells from 1 bit on.
+
+Power. The figures are internal energies from the typical Liberty at a clock
+slew of 0.1 ns (the leaves are built for 0.1 ns) and about 0.04 pF on the
+gated net. A scan flip-flop (sg13g2_sdfrbpq_1) spends 0.0105 + 0.0107 =
+0.0212 pJ on its CLK pin in every cycle, whether it loads or not. The gate
+spends 0.0073 + 0.0072 = 0.0145 pJ on its own CLK pin in every cycle, and
+0.0090 + 0.0059 = 0.0149 pJ more in a cycle where it opens. For a bank of N
+flops that loads in a fraction f of its clock's cycles, the gate pays for
+itself when
+
+  N x 0.0212 x (1 - f) > 0.0145 + 0.0149 x f
+
+=========  ==================================
+f          Smallest N that gains
+=========  ==================================
+0.1        1
+0.5        3
+0.7        4
+0.8        7
+0.9        14
+=========  ==================================
+
+This leaves out the leaf buffers and wire of the gated net, which stop with
+their flops and make a closed gate worth more in the layout (the clock-tree
+buffers drew 25.6 mW of release 1.0's 83.2 mW). It also leaves out the gate's
+CLK pin on its parent net (0.005 pF, about two flop clock pins).
+
+The rule is therefore that a group of flops sharing one load enable gets a
+gate when it has at least 4 bits and loads in fewer of its clock's cycles
+than the table allows for its width: under about 70% at 4 bits, 84% at 8
+bits and 95% at 32 bits. Groups of 3 bits or fewer keep their hold
+multiplexers, and so do pipelines that advance in every cycle, whatever their
+width (the lanes, the demapper's stages, the solver loop). The enable must
+also meet the rules below, and a group whose only enable is a deep function
+keeps its multiplexers. The smallest gated bank is the solver's 5-bit
+exponent, and the busiest are the pilot unit's MAC rings (248 bits, 76% of
+the unit's cycles).
+
+Enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank's enable comes from registers or from one level of decode after them
+(for example ``rd_valid & (write_slot == w)``), never from a long data path.
+The gate's latch takes the enable while the clock is low, so the enable must
+settle before the clock rises at the gate. The gate sits above its bank's
+leaf buffer and gets the clock 0.45 to 0.6 ns before the bank's flops at the
+slow corner, so the enable path has that much less than a flop-to-flop path.
+At detailed placement the latest enable among the solver's gates (the RB
+gate, from the averager's ``rb_valid``) keeps 4.134 ns of slack with ideal
+clocks (the run record of the solver loop).
+
+Three ways keep a late enable off a gate without changing any output cycle:
+
+* the enable is registered one cycle early where nothing reads the register
+  in that cycle (the pilot unit clears its sums one cycle after the RB opens,
+  and the subframe counter counts on ``desc_latch``, one edge after the
+  opening beat);
+* the group loads on a wider, registered condition where the extra loads are
+  never read (the demapper's spare entry loads on every beat that meets a
+  full head, and is read only while ``spare_valid`` is set);
+* a staging register loads in every cycle, and only the cycle that its strobe
+  marks uses it (the RE buffer's write stage and the (symbol, RB) table's
+  update stage).
+
+Every enable is qualified by a register with a reset, so it is 0 or 1 from
+the first clock after reset in a four-state simulation, and the bank's flops
+never take an unknown clock. ``make check-gate-enables`` reads every
+``irc_clock_gate`` enable in the four-state simulation and fails on one that
+is not known. It passes on the RTL of this release with all 188 gates.
+
+Register groups by unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables list every register group of each unit. Loads are the edges at
+which the group takes a new value in the workload run of the top-level
+testbench (``+test=workload +seed=1``, 23,127 ``clk_core`` cycles out of
+reset, eight subframes of six RBs). For gated banks they are the gated clock
+edges from ``make gate-loads``. For ungated groups with a load enable they
+come from ``scripts/enable_loads.sh``, which counts the edges of the group's
+clock with its enable high in the same run. "Every edge" means a register
+without a load enable. The unit gates were open for 6,337 cycles (pilot),
+4,376 (averager), 10,440 (solver), 11,856 (lanes) and 22,680 (demapper).
+
+.. table:: Ingest (ungated clock, 23,127 edges)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   (symbol, RB) table entries      84 x 14    update strobe and its symbol and RB     0 to 96 each,    ``u_entry_gate`` in each entry
+                                              (registered)                            5,760 in all
+   table written flags             84 x 1     entry write, or clear at an opening     5,760 and 8      1 bit each
+   table update stage              23         none                                    every edge       used only in the cycle its strobe marks
+   RE buffer write data pins       4 x 25     ``write_pending``                       6,912 each       ``u_data_gate`` in each antenna pair
+   RE buffer write stage           107        none                                    every edge       used only in the cycle ``write_pending`` marks
+   RE buffer address, read timing  56         none                                    every edge       drive the macros in every cycle
+   RE buffer read registers        384        none                                    every edge       take the macro outputs in every cycle, at 1.3 ns
+   event queue entries             4 x 45     push and its write index                2 each           ``u_entry_gate`` in each entry
+   event queue pointers and fill   7          push or pop                             8 and 8          too narrow, and beside the port logic
+   subframe counter                16         ``desc_latch``                          8                ``u_subframes_gate``
+   RB data and pilot counts        6 x 13     opening, or an RE stored in the RB      1,152 REs each   enable goes through the RB fullness check and the
+                                                                                      and 8 openings   event-room sum of the head beat
+   data total                      10         opening or a stored RE                  6,912            same
+   table run                       22         stored data RE                          5,760            same
+   error counters                  4 x 16     error pulse below saturation            0                read through the register port at any time, and
+                                                                                                       the enable goes through a 16-bit compare
+   framing and event stages        35         several                                 8 to 6,912       narrow flags, or loaded by the opening beat, whose
+                                                                                                       enable goes through the event-room sum
+   input skid buffer               225        input handshake                         8,142 beats      port-facing
+   parser and response queue       136        packet byte                             78 bytes         port-facing
+   ==============================  =========  ======================================  ===============  ====================================================
+
+.. table:: Configuration (ungated clock)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   MODE to LLR_SCALE               28         parser write to the register's address  13 writes        kept ungated for stepping B's flops
+                                                                                      in all
+   descriptor register             28         ``desc_latch``                          8                kept ungated for stepping B's flops
+   ==============================  =========  ======================================  ===============  ====================================================
+
+.. table:: Pilot unit (below the unit gate, 6,337 edges)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   word register                   192        ``rd_valid``                            1,152            ``u_word_gate``
+   pilot sums                      136        sum clear (a cycle after the RB opens)  624              ``u_sums_gate``
+                                              or summed word
+   channel estimate                8 x 12     multiplier result tag for part i        48 each          ``u_estimate_gate`` in each part
+   residuals                       104        word load or MAC step 3                 1,152            ``u_residual_gate``
+   next residuals                  104        word load                               576              ``u_next_residual_gate``
+   drained h and RB index          99         drain start                             48               ``u_drain_gate``
+   output buffer                   16 x 26    multiplier result tag for entry i       48 each          ``u_entry_gate`` in each entry
+   MAC products                    2 x 105    MAC issue                               4,608 each       ``u_product_gate`` in each MAC
+   MAC accumulator rings           2 x 248    MAC busy or drain                       4,800 each       ``u_ring_gate`` in each MAC
+   scaling multiplier partials     145        multiplier issue                        1,152            ``u_issue_gate``
+   RB count, words and index       13         RB start                                48               enable goes through the pass-done compare of two
+                                                                                                       counters
+   accumulator RB and count        8          pass done                               48               same
+   sequencing counters and flags   46         several                                 up to every      counters and flags that change in most cycles of an
+                                                                                      edge             RB, each under 10 bits
+   ==============================  =========  ======================================  ===============  ====================================================
+
+.. table:: Averager (below the unit gate, 4,376 edges)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   hand-off, RB index and h        131        hand-off to the solver                  48               ``u_hand_off_gate``
+   RB base, factor and restart     16         RB start                                48               ``u_start_gate``, the descriptor's restart flag and
+                                                                                                       alpha taken at the RB's handshake
+   update pipelines                418        none                                    every edge       advance in every cycle of the unit
+   memory read capture and port    71         none                                    every edge       take the macro outputs in every cycle
+   sequencing                      9          several                                 up to every      narrow
+                                                                                      edge
+   ==============================  =========  ======================================  ===============  ====================================================
+
+.. table:: Solver (below the unit gate, 10,440 edges)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   register file entries           32 x 32    write select of entry i (registered     0 to 432 each,   ``u_entry_gate`` in each entry
+                                              load index or destination)              3,648 in all
+   diagonal OR                     33         idle, or a diagonal in the first pass   2,792            ``u_diagonal_gate``
+   exponent                        5          a diagonal in the first pass            192              ``u_scale_gate``
+   RB index and covariance base    9          RB start                                48               ``u_rb_gate``
+   loop stages and issue           733        none                                    every edge       the loop's two stages load in every cycle
+   load stage, store, weight read  315        none                                    every edge       a pipeline that advances in every cycle
+   seed operand                    16         none                                    every edge       same
+   sequencing and load counters    41         several                                 up to every      counters that change in most cycles of an RB,
+                                                                                      edge             each under 8 bits
+   ==============================  =========  ======================================  ===============  ====================================================
+
+Entries 20 to 31 of the register file never load, because the program uses
+entries 0 to 19 only.
+
+.. table:: Lanes and combiner (below the unit gate, 11,856 edges)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   word buffer entries             3 x 192    read data and its write slot            960 each         ``u_word_gate`` in each entry
+   weight pairs                    2 x 64     weight read data and its count          48 each          ``u_pair_gate`` in each pair
+   gain and exponent               21         third weight word                       48               ``u_gain_gate``
+   RB index and data slots         11         RB taken from the solver                48               ``u_rb_gate``
+   partial sums                    64         a pass that is read back                5,760            ``u_partial_gate`` (only for ``LANES`` below 4)
+   lane pipelines                  2 x 284    ``advance``                             11,856 each      advance in every cycle of the unit
+   output register and side band   202        ``advance``                             11,856           same
+   issue position                  10         first pass of an RE                     5,760            enable is the issue decision, two levels after
+                                                                                                       registers, for a small gain at half the cycles
+   walk, fetch and lane counters   73         several                                 up to every      counters that change in most cycles, and the walk
+                                                                                      edge             steps through the table lookup
+   ==============================  =========  ======================================  ===============  ====================================================
+
+.. table:: Demapper (accumulation and read-out below the unit gate, 22,680 edges)
+
+   ==============================  =========  ======================================  ===============  ====================================================
+   Group                           Bits       Load enable                             Loads            Gate, or reason for none
+   ==============================  =========  ======================================  ===============  ====================================================
+   descriptor copy                 27         open event taken (ungated clock)        8                ``u_desc_gate``, at the subframe's own handshake
+   open group                      9          end marker while waiting                8                ``u_group_gate``
+                                              (ungated clock)
+   read-out queue entries          4 x 33     read data and its write index           360 each         ``u_entry_gate`` in each entry
+   bank write data                 4 x 32     write select of bank b                  1,440 each       ``u_din_gate`` in each bank
+   input spare entry               96         a beat that meets a full head           8                ``u_spare_gate``
+   LLR stages                      544        no stall from the banks                 22,680           advance in every cycle, and the stall goes through
+                                                                                                       the banks' 10-bit position compare
+   input head                      97         no stall and a beat or the spare        5,768 beats      same stall
+   bank pins, stages, read data    306        none                                    every edge       drive the macros and take their outputs in every
+                                                                                                       cycle
+   status and read-out control     62         several                                 up to every      narrow, or cleared in every cycle outside the
+                                                                                      edge             read-out
+   output skid buffer              105        output handshake                        23,125           port-facing, and loads in almost every cycle
+   ==============================  =========  ======================================  ===============  ====================================================
+
+The pass-through's two stages (288 flops on ``clk_fab``) and the reset
+synchronizer (2 flops) load in every cycle and are not gated.
 
 Throughput
 ----------
@@ -579,6 +855,11 @@ that, so its ceiling is 96,000 synthesized cells. The netlist at RTL freeze
 has 74,247 cells (the whole sign-off run of commit bcd4154), and the
 signed-off run of commit cf8d1cf counted 74,233 for stepping A and 74,468
 for stepping B, so a netlist 30% larger would fail the check.
+
+Release 1.1 gates the clock at register banks (see Clock gating), which
+takes out most hold multiplexers. Its RTL synthesizes to 62,911 cells, 188 of
+them clock gates and 10,963 of them registers, against 74,247 at RTL freeze,
+and the release's limit is 68,000.
 
 Floorplan
 ---------
