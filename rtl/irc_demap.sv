@@ -125,7 +125,10 @@ module irc_demap
   logic [2:0]  stream_tag;
 
   // Gate for accumulation and read-out, not for events, status or output
-  assign clock_enable = (state != IDLE) | calc_busy | banks_busy | (queue_count != '0);
+  // The gate follows the data rather than the subframe: it is open while REs
+  // arrive or are in flight, and for the read-out and status word
+  assign clock_enable = cmb_valid | calc_busy | banks_busy | (queue_count != '0)
+                      | (state == READOUT) | (state == STATUS);
 
   irc_clock_gate u_gate (
     .clk(clk),

@@ -140,8 +140,21 @@ module irc_llr_banks (
       .dout(bank_dout[b])
     );
 
-    // Macro outputs go straight into registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Macro outputs go straight into registers, clocked only for the edge
+    // after this bank's read, which step2 marks
+    logic read_load;
+    logic read_clk;
+
+    assign read_load = step2.valid & ~step2.is_end & (step2.readout | step2.add) & (step2.pos[1:0] == 2'(b));
+
+    irc_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_load),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_data[b] <= '0;
       end else begin

@@ -144,11 +144,27 @@ module irc_re_buffer
       );
 
       // Read data leaves the macro late in the cycle, so it goes straight
-      // into this register, without reset or enable. Its word is used only
-      // in the cycle that the read's data_valid marks.
-      always_ff @(posedge clk) begin
-        macro_data[2*a+h] <= macro_dout[2*a+h];
+      // into this register, without reset or hold multiplexer. The gate opens
+      // only for the edge after this half's read, and the word is used only in
+      // the cycle that the read's data_valid marks.
+      logic        read_load;
+      logic        read_clk;
+      logic [47:0] read_q;
+
+      assign read_load = read_sent & (read_sent_upper == 1'(h));
+
+      irc_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_load),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+      );
+
+      always_ff @(posedge read_clk) begin
+        read_q <= macro_dout[2*a+h];
       end
+
+      assign macro_data[2*a+h] = read_q;
     end
 
     assign read_data[48*a +: 48] = data_upper[a] ? macro_data[2*a+1] : macro_data[2*a];
