@@ -49,6 +49,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Core reset tree, built on the global placement and kept from every repair after it
+export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
+
 # Clock tree; its builder's options, with leaves of six that keep two places free on each for
 # later flops, stand in tools/tools.mk
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -42,3 +42,7 @@ set plan(llr_master) RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # SRAM clock pins ahead of the registers, in ns
 set plan(sram_clock_lead) 0.5
+
+# Core reset tree: loads per buffer, and buffers from the leaves up (the last also for higher levels)
+set plan(reset_fanout) 8
+set plan(reset_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

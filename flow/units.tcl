@@ -181,3 +181,59 @@ proc fabric_corridor {block} {
   set east [expr {double([[$block getCoreArea] xMax] - $width) / $micron - $plan(corridor_gap)}]
   return [list [expr {$east - $plan(corridor_width)}] $east]
 }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Core reset: the net that the synchronizer's last stage drives through its test-mode bypass,
+# past any buffers that repairs put in front of the bypass
+proc reset_net {block} {
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[string match u_rst_sync.* [string map {\\ {}} [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend stages $inst
+    }
+  }
+  foreach stage $stages {
+    set earlier [net_driver [[$stage findITerm D] getNet]]
+    if {$earlier eq "NULL" || [$earlier getInst] ni $stages} {
+      continue
+    }
+    set net [[$stage findITerm Q] getNet]
+    set bypass ""
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] findITerm CLK] eq "NULL"} {
+        set bypass [$load getInst]
+      }
+    }
+    while {$bypass ne ""} {
+      set net [[net_driver_of $bypass] getNet]
+      if {![string match sg13g2_buf_* [[$bypass getMaster] getName]]} {
+        break
+      }
+      set bypass ""
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] findITerm CLK] eq "NULL"} {
+          set bypass [$load getInst]
+        }
+      }
+    }
+    return $net
+  }
+  utl::error FLW 919 "Cannot find the reset synchronizer's last stage (u_rst_sync)"
+}
+
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 920 "[$inst getName] has no output"
+}
