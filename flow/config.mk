@@ -49,6 +49,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Clock gates to the middle of their registers before the legalizer
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
+
 # Core reset tree, built on the global placement and kept from every repair after it
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 

@@ -43,6 +43,11 @@ set plan(llr_master) RM_IHPSG13_1P_256x32_c2_bm_bist
 # SRAM clock pins ahead of the registers, in ns
 set plan(sram_clock_lead) 0.5
 
+# Clock gates up to this many sinks are bank gates and go to the middle of their registers. A unit
+# gate stays where placement put it, because its first tree buffer is placed by the tree builder,
+# and moved gates of today's units stood up to 260 um from it with 0.34 ns on the gate's output.
+set plan(bank_gate_sinks) 64
+
 # Core reset tree: loads per buffer, and buffers from the leaves up (the last also for higher levels)
 set plan(reset_fanout) 8
 set plan(reset_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
