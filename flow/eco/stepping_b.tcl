@@ -166,6 +166,9 @@ puts "ECO: [llength $cells] cells in the delta netlist"
 # Delta ports on the start database
 array set port_net {}
 set port_net(rst_n) [pin_net [register_inst u_config.latched_alpha\[0\]] RESET_B]
+# The reset tree's nets are held against changes; the leaf that the new registers join is let go,
+# so that they can connect and the repair can buffer it past the fanout limit
+$port_net(rst_n) setDoNotTouch 0
 set port_net(accept_n) $accept_n
 set port_net(control_format) [q_net u_ingest.u_parser.control_format\[0\]]
 foreach name {write_pulse respond_issue respond_late} {
