@@ -29,4 +29,6 @@ Record                       Subject
 ``drc_extra.rst``            the kit's extra DRC rules on both steppings' final GDS
 ``mutants.rst``              the surviving mutants of the default draw and their
                              equivalence runs
+``reset_tree.rst``           the core reset built as a planned tree; where the clock gates
+                             stand
 ===========================  ==========================================================

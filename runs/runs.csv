@@ -28,3 +28,6 @@ signoff-5a,e2676ce,signoff,0.418,0.00,,0.053,,0,1443690,sign-off run with --reco
 signoff-5b,e2676ce,signoff,0.267,0.00,,0.053,,0,1447140,sign-off run with --record of stepping B: SIGNOFF PASS; 276 cells added, none moved; load stage +0.267 ns (runs/signoff_5.rst)
 release-1.0a,755dcfa,signoff,0.418,0.00,,0.053,,0,1443690,release run of stepping A (layout of e4e26ba): SIGNOFF PASS under the release bars (30 passed); record check equal; own checks pass; hand-off and new-user check pass (runs/release_1_0.rst)
 release-1.0b,755dcfa,signoff,0.267,0.00,,0.053,,0,1447140,release run of stepping B: SIGNOFF PASS under the release bars (31 passed); 276 cells added, none moved; equivalence check proves it equal to the patched RTL (runs/release_1_0.rst)
+reset-before,e397763,route,0.12,0.00,,,,0,2302373,release 1.0 RTL and flow at 6 threads; setup at global route; reset net 3207 buffers 29 deep; recovery +2.431 ns at slow (runs/reset_tree.rst)
+reset-tree,8a9c083,route,0.61,0.00,,,,0,2294981,core reset built as a tree of 1461 buffers 6 deep and held; recovery +4.899 ns at slow (runs/reset_tree.rst)
+unit-gates-moved,8a9c083+,route,0.50,0.00,,,,0,2295568,trial: the five unit gates moved to their registers' centre; solver gate output 0.34 ns at global route; not kept (runs/reset_tree.rst)
