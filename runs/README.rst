@@ -35,4 +35,6 @@ Record                       Subject
                              steppings, as the baseline of release 1.1
 ``rtl_check_points.rst``     the registers that sign-off's RTL check leaves to
                              random cycles, and their equivalence runs
+``reset_tree.rst``           the core reset built as a planned tree; where the clock gates
+                             stand
 ===========================  ==========================================================
