@@ -364,6 +364,7 @@ ci:
 	step "stepping B: patch, sign-off lock, design and bench" $(MAKE) --no-print-directory ci-stepping-b || true; \
 	step "reference model self-test" python3 model/test_model.py || true; \
 	step "unit benches" $(MAKE) --no-print-directory unit || true; \
+	step "clock gate enables known after reset, RTL" bash scripts/gate_enables_sim.sh "" $(CI_DIR)/gate_enables_rtl || true; \
 	if step "flow through global placement" $(MAKE) --no-print-directory gplace; then \
 	  step "placement checks" $(MAKE) --no-print-directory ci-placed-checks || true; \
 	  step "equivalence of the placed netlist" $(MAKE) --no-print-directory ci-equivalence || true; \
