@@ -15,8 +15,9 @@ mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("de
 # Unit that holds each mutation
 unit_of() {
   case $1 in
-    100|control) echo irc_ingest ;;
-    26|26-through|101|103) echo irc_demap ;;
+    100|1.1-98|control) echo irc_ingest ;;
+    26|26-through|101|103|1.1-99|1.1-101) echo irc_demap ;;
+    1.1-109) echo irc_solver ;;
     *) return 1 ;;
   esac
 }
