@@ -319,7 +319,7 @@ unit:
 	test $$failed -eq 0
 
 # Surviving mutants against the original RTL, outside CI (runs/mutants.rst)
-MUTANTS ?= 100 26 26-through 101 103 26-through::banks 103::banks
+MUTANTS ?= 1.1-98 1.1-99 1.1-101 1.1-109
 .PHONY: mutant-equivalence
 mutant-equivalence:
 	bash tools/mutant_equivalence.sh $(BUILD)/mutant_equivalence $(MUTANTS)
