@@ -316,127 +316,98 @@ answered with a better case. The seed of a non-positive pivot and the read
 requests for RBs with 7 or 8 pilots, for example, are now checked by the
 varied pilot counts of ``banks``.
 
-The default draw of the present RTL (no ``--seed``) leaves four survivors.
-The testbenches catch 29 of the 30 mutants drawn over all modules and 17 of
-the 20 drawn in control logic, against the limits of 85% and 70%
-(runs/mutants.rst). We found no input of the block that exposes any of the
-four, for the reasons given below, so no testbench case was added for them.
-Each was then given to the equivalence check as a patched copy of the RTL
-against the original (``make mutant-equivalence``). Only mutant 100 was
-proved equal, so 26, 101 and 103 remain survivors.
+The default draw of release 1.1's RTL (no ``--seed``) leaves four
+survivors, all in control logic. The testbenches catch all 30 mutants drawn
+over all modules and 16 of the 20 drawn in control logic, against the
+limits of 26 and 14 (run record Surviving mutants, Release 1.1). We found no input of the block that
+exposes any of the four, for the reasons given below, so no testbench case
+was added for them. Each was given to the equivalence check as a patched
+copy of the RTL against the original (``make mutant-equivalence``). Only
+mutant 98 was proved equal, so 99, 101 and 109 remain survivors.
 
 ======  ==============================================  ==================================
 Mutant  Change                                          Outcome
 ======  ==============================================  ==================================
-26      ``scan_en`` stuck at 1 at the test enable of    survivor, not proved (exit 1 and
-        the demapper's clock gate                       2)
-        (``rtl/irc_clock_gate.sv``, line 9)
-100     ``parser_bad_packets != 2'd0`` stuck at 1 as    proved equal to the original
-        the condition of the ``bad_packets`` update     (ingest unit, exit 0 in 7 s)
-        (``rtl/irc_ingest.sv``, line 466)
-101     ``~we`` stuck at 1 at ``A_REN`` of LLR bank 1   survivor, not proved (exit 1 and
-        (``rtl/irc_sram_256x32.sv``, line 21)           2)
-103     the LLR banks' ``pin_we`` never reset           survivor, not proved (exit 1 and
-        (``rtl/irc_llr_banks.sv``, line 99)             2)
+98      ``parser_bad_packets != 2'd0`` stuck at 1 as    proved equal to the original
+        the condition of the ``bad_packets`` update     (ingest unit, exit 0 in 5 s)
+        (``rtl/irc_ingest.sv``, line 468)
+99      ``~we`` stuck at 1 at ``A_REN`` of LLR bank 1   survivor, not proved (exit 1 at
+        (``rtl/irc_sram_256x32.sv``, line 21)           the macro's pins)
+101     the LLR banks' ``pin_we`` never reset           survivor, not proved (exit 1 at
+        (``rtl/irc_llr_banks.sv``, line 102)            the macro's pins)
+109     ``state == IDLE`` stuck at 0 in the logic of    survivor, not proved (exit 1 for
+        the solver's ``capture_entry``                  the solver alone)
+        (``rtl/irc_solver.sv``, line 166)
 ======  ==============================================  ==================================
 
-The check compares every macro at its pins, and mutants 26, 101 and 103
-each change a pin of an LLR bank in a way that the macro ignores. With the
-banks built from the kit's simulation model instead, the demapper's own
-ports are not enough for mutant 26. An input sequence that the rest of the
-block never sends exposes it there, as the check showed. Over the whole block
-the check gave no answer within its budget, so mutant 26 stays a survivor
-(runs/mutants.rst).
+The check compares every macro at its pins, and mutants 99 and 101 each
+change a pin of an LLR bank. For the solver alone, ``cov_rd_valid`` is a
+free input that the check raises in IDLE, which the averager never does.
+We gave the three the top-level testbench with counters in a scratch copy
+of the RTL instead. None of its 12 runs read and wrote bank 1 in one cycle
+or raised ``cov_rd_valid`` in IDLE, and the core resets of ``reset_core``
+and ``reset_both`` each caught a bank write, which mutant 101 passed with
+every word correct.
 
-Mutant 26, the demapper's gate held open
-  The demapper's clock then never stops. Its gate is closed only while the
-  state is IDLE, the LLR stages and the banks are empty and the read-out
-  queue holds no word. Then ``accept_open`` is low, so the LLR input buffer
-  takes nothing, every valid bit of the LLR stages, bank steps and queue is
-  zero and stays zero, ``ro_next``, ``ro_in_flight`` and ``last_mark`` are
-  already zero, and the banks are not enabled. Extra edges only reload the
-  data registers of empty stages and the address pins of deselected
-  macros, which nothing reads before a valid access loads them again.
-
-  The equivalence check stops at the gate's own test pin, which it compares
-  as a point, and gives no answer (exit 2). With the gate drawn as what it
-  then is, a straight clock, it finds the banks' ``A_CLK`` different, since
-  the four banks are clocked behind this gate (exit 1). With the banks built
-  from the model it finds a real difference at the demapper's ports, 35
-  cycles from the start. A drop is taken in the same cycle as its
-  subframe's end marker, the stale end marker then completes the next
-  subframe, and ``accept_open`` is left high in IDLE. There the original's
-  closed gate loses an RE that the mutant takes. The ingest sends a drop
-  only for a subframe that is still arriving, before the lanes have sent any
-  RE of it, so the block never shows this sequence. Over the whole block,
-  with the banks built from the model, the check gave no answer in 25
-  minutes (exit 2).
-
-Mutant 100, the bad-packet counter
+Mutant 98, the bad-packet counter
   The counter is then written in every cycle. When no packet is dropped the
   value written is ``bad_packets + 0``, and the saturation test
   ``bad_packets > 16'hFFFF - 0`` is false, so it keeps its value. The
   equivalence check proved the mutated ingest unit equal to the original
   from reset, with ``scan_en`` held at 0.
 
-Mutant 101, LLR bank 1 reading during its writes
+Mutant 99, LLR bank 1 reading during its writes
   The macro then reads during each write, which is a write-through: the
   array is written exactly as before and only ``A_DOUT`` takes the written
-  word. ``bank_data`` is used only in the cycle where ``step3`` holds an
-  added RE or a read-out word of that bank, one edge after the read of that
-  access. A write and such a read never meet on one bank at one edge,
-  since an added RE stalls on a bank that is being written, a written-only
-  RE uses no read data, and a read-out starts only after the accumulation
-  pass has ended. So the written word in ``A_DOUT`` is always replaced by a
-  read before it is used.
+  word. Since release 1.1 the bank's read register ``bank_data`` is clocked
+  only at the edge after a read, which ``read_load`` marks from ``step2``:
+  an added RE or a read-out word of that bank. At the edge before, the
+  pins held that access with ``pin_we`` low, unless the same cycle also
+  chose the bank for a write. Only then does the mutant change the word
+  captured, and that is the one-access rule of the banks, which the RTL
+  asserts. An added RE stalls on a bank that is being written, and a
+  read-out starts only after the end marker has left the banks, behind the
+  subframe's last write. The demapper enters READOUT with writes in flight
+  only after a drop that arrives while the subframe's REs are still in the
+  LLR stages, and the ingest sends a drop only for a subframe that is still
+  arriving, before the lanes have sent any RE of it.
 
-  The equivalence check finds ``A_REN`` of bank 1 different at the macro's
-  pins (exit 1), which is the mutation itself. With bank 1 built from the
-  model it gave no answer for the demapper in 25 minutes (exit 2). We expect
-  the demapper alone to be too small here as well, because a read-out meets
-  a write of bank 1 only after a drop that arrives while the subframe's REs
-  are still in the LLR stages, the kind of sequence found for mutant 26. The
-  check did not show this, and no run over the whole block was made for
-  this mutant.
-
-Mutant 103, ``pin_we`` without reset
+Mutant 101, ``pin_we`` without reset
   Only ``pin_en`` selects a bank (``A_MEN``, ``A_WEN`` and ``A_REN`` are all
   gated by it), and ``pin_en`` is still reset. A ``pin_we`` left high by a
-  core reset in the middle of a write, or by power-on, therefore reaches no
-  macro. The next edge of the demapper's clock, during or after the reset,
-  loads it with ``write_sel``, which is zero while the steps are empty, and
-  that edge loads ``pin_en`` with zero too. Its only other reader is the
-  banks' ``busy``, which can only keep the demapper's clock open for that
-  edge, and such extra edges change nothing, as for mutant 26.
+  core reset in the middle of a write therefore reaches no macro. Its only
+  other reader is the banks' ``busy``, which then holds the demapper's
+  clock gate open until an edge loads ``pin_we`` with ``write_sel``, which
+  is zero while the bank stages are empty. That edge comes during the reset
+  or in the first cycle after it. Every other register in that clock's
+  domain is reset, so during the reset the extra edges change nothing, and
+  after it they find every register at its reset value with no RE, end
+  marker or read-out coming. It reloads only data fields of empty stages (the LLR stages'
+  subtract flags, for example), which are loaded again together with their
+  valid bit before anything reads them.
 
-  The equivalence check finds the banks' ``A_CLK`` different after reset
-  (exit 1). With the banks built from the model it gave no answer for the
-  demapper in 25 minutes (exit 2).
-
-Two further survivors were argued in the same way from an earlier run of
-the check and are not in the present default draw. They were not given to
-the equivalence check.
-
-``rtl/irc_llr_banks.sv``, line 68, ``read_go`` stuck at 1
-  Every cycle then reads the bank of ``acc_pos`` (or ``ro_pos``) at its
-  address, also when no RE is taken, when the RE is written rather than
-  added, or while it is stalled. In a cycle where the bank also gets its
-  write, the pins take the write as before, because ``pin_addr`` and
-  ``pin_we`` follow ``write_sel``. A read that the original makes is made in
-  the same cycle with the same pins. The extra reads only change the bank's
-  ``A_DOUT``, and ``bank_data`` then holds the data of the access's own
-  read, as for mutant 101. The RTL assertion against a read and a write of
-  one bank in one cycle does catch this mutant in simulation, but the mutant
-  check reads the RTL without assertions.
-
-``rtl/irc_solver.sv``, line 158, ``state == IDLE`` stuck at 0 for ``capture_entry``
+Mutant 109, the solver's ``capture_entry`` in IDLE
   The mutant lies in the logic of ``capture_entry`` alone, which then loads
-  ``response_count`` whenever ``cov_rd_valid`` is high, also in IDLE. The
-  solver raises ``cov_rd_req`` only as it leaves IDLE and drops it at its
-  fourteenth grant, and every ``cov_rd_valid`` (two cycles after a grant)
-  comes before ``load_last``, which is what ends LOAD. IDLE is entered only
-  from DONE, so ``cov_rd_valid`` is never high in IDLE and
+  ``response_count`` whenever ``cov_rd_valid`` is high, also in IDLE.
+  ``cov_rd_valid`` is the averager's grant delayed by two cycles, and a
+  grant needs ``cov_rd_req``. The solver raises that only as it leaves
+  IDLE and drops it at its fourteenth grant, and ``load_last``, which ends
+  LOAD, follows the fourteenth response by three cycles. IDLE is entered
+  only from DONE, and a core reset clears the averager's grant stages with
+  the solver, so ``cov_rd_valid`` is never high in IDLE and
   ``capture_entry`` takes the same values.
+
+Release 1.0's default draw left mutant 26 (``scan_en`` stuck at 1 at the
+test enable of the demapper's clock gate) as a fourth survivor, besides the
+three above under other numbers. Its run on the equivalence check found a
+real difference at the demapper's ports, after a drop taken in the same
+cycle as its subframe's end marker, and no answer over the whole block
+(run record Surviving mutants, Release 1.0). It is not in release 1.1's draw, where the gate's
+enable follows the data, and was not run again.
+
+A survivor of an earlier run of the check, ``read_go`` stuck at 1 in
+``rtl/irc_llr_banks.sv``, is not in the present draw either and was not
+looked at again.
 
 Model self-test
 ---------------

@@ -1,14 +1,124 @@
 Surviving mutants
 =================
 
-Sign-off's mutant check, in its default draw on the present RTL (last
+Release 1.1 gates the register banks of every unit, which changed the RTL,
+so sign-off's mutant check drew its mutants anew. In the default draw the
+testbench catches all 30 mutants over all modules and 16 of the 20 in
+control logic. Three more were set aside by the check's own rule and
+redrawn. Four survived, and we found each of them unable to change an
+output under any input that the block can see. This record gives how we
+decided that, and then release 1.0's draw.
+
+Release 1.1
+-----------
+
+Draw
+~~~~
+
+The run was ``signoff run signoff/narok_irc.toml --only
+lock,design,bench,coverage,mutants --out build/so_mutants -j 3`` at commit
+82a904a (548 s for the mutants). Design, bench, coverage and mutants passed,
+lock had no locked limits to compare in this checkout, and the run ended
+``SIGNOFF PARTIAL`` as ``--only`` does. Its report:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 548 s
+   note: all: set aside by rule, without proof, and redrawn: 9, 22, 26. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   note: survivor 98 (control): rtl/irc_ingest.sv:468: 'parser_bad_packets != 2'd0' stuck at 1 as the condition of 'bad_packets <= ...', in the logic of u_ingest.bad_packets
+   note: survivor 99 (control): rtl/irc_sram_256x32.sv:21: '~we' stuck at 1, in the logic of u_demap.u_banks.g_bank[1].u_bank.dout
+   note: survivor 101 (control): rtl/irc_llr_banks.sv:102: u_demap.u_banks.pin_we is never reset
+   note: survivor 109 (control): rtl/irc_solver.sv:166: 'state == IDLE' stuck at 0 as the condition of 'response_count <= '0;', in the logic of u_solver.capture_entry
+
+An earlier run on a commit that differs only in the demapper's line numbers
+drew the same mutants but one (25, caught in both) and had the same
+survivors. Three of the four are release 1.0's survivors 100, 101 and 103
+under new numbers. Mutant 26 of release 1.0, the demapper's gate held open,
+is no longer drawn.
+
+=====================  ======================  ======================
+Mutants                All modules             Control logic
+=====================  ======================  ======================
+drawn                  30                      20
+caught                 30                      16
+survived               0                       4
+set aside, redrawn     9, 22, 26               none
+limit                  26                      14
+=====================  ======================  ======================
+
+Survivors
+~~~~~~~~~
+
+Each survivor is a patch in ``tools/mutants`` under the name
+``1.1-NUMBER``, and went to the equivalence check against the original
+(``make mutant-equivalence``, two threads, budget 600 s, ``BUILD`` in a
+scratch folder). The control was found unequal first, at ``rsp_data[0]``.
+Mutant 99 is a parameter of the 256x32 wrapper that only bank 1 sets, and
+109 moves ``capture_entry`` into a process of its own without the IDLE
+branch, which is what the mutant does to that register alone.
+
+======  =========  ======  ====  ==========================================  ====
+Mutant  Compared   Macros  Exit  Result                                      Time
+======  =========  ======  ====  ==========================================  ====
+98      ingest     pins    0     proved equal                                5 s
+99      demapper   pins    1     difference at bank 1's ``A_REN``            17 s
+101     demapper   pins    1     difference at bank 0's ``A_CLK``            19 s
+109     solver     pins    1     difference at the weights memory's          40 s
+                                 ``A_DIN[46]`` in frame 212
+======  =========  ======  ====  ==========================================  ====
+
+Mutant 98 is proved. For 99 and 101 the difference is the mutation itself
+at a macro pin, a read enable during bank 1's writes and edges of a
+deselected bank's clock. For 109 the solver's ``cov_rd_valid`` is a free
+input, which the averager raises only for the solver's own requests. None of these three was run with
+the banks built from the model or over the whole block, since such runs gave
+no answer in 25 minutes in release 1.0.
+
+We took the three unproved ones to the testbench instead. A scratch copy of
+the RTL counted, in every run of the top-level testbench, the cycles in
+which each mutant can reach a register of the block at all:
+
+======  ========================================  ==========================
+Mutant  Condition for reaching a register         Seen in the 12 runs
+======  ========================================  ==========================
+99      bank 1 read and written in one cycle      never, in 10,006 reads of
+                                                  bank 1
+101     a core reset during a bank write          once each in
+                                                  ``reset_core`` and
+                                                  ``reset_both``
+109     ``cov_rd_valid`` high in IDLE             never, in 4,907 words
+                                                  read by the solver
+======  ========================================  ==========================
+
+For mutant 101 a second scratch copy carried the mutant with the original's
+``pin_we`` beside it. In ``reset_core`` and ``reset_both`` the two differed
+at six edges of the banks' clock each, every time with the three bank
+stages empty and no write pending, and the runs still compared every word
+(919 and 722 words, no mismatch). The verification document (Narok-IRC
+verification, Surviving mutants) gives the reason for each survivor.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 99, 101 and 109 are not proved and stay survivors. They rest on
+reading the RTL and on the counts above, which cover only the testbench's
+inputs. No unit test was added, because no input of the block exposes them.
+The scratch copies printed their counts after ``BENCH PASS``, so the
+testbench script marked their runs failed, and the words compared and the
+mismatch counts were read from the logs instead. The scratch copies are not
+kept.
+
+Release 1.0
+-----------
+
+Sign-off's mutant check, in its default draw on release 1.0's RTL (last
 changed at commit c6c3849), catches 29 of 30 mutants over all modules and 17
 of 20 in control logic. It proved one more mutant equivalent (20, ``s2_low``
 without reset) and set two aside by its own rule (10 and 25). Four survived.
 This record gives what we did with them.
 
 Draw
-----
+~~~~
 
 The run was ``signoff run signoff/narok_irc.toml --only mutants -j 4``, with
 ``--out`` in a scratch folder (446 s). Its report:
@@ -34,7 +144,7 @@ the 256x32 wrapper that only bank 1 sets, and 26 comes twice, as written
 gate with its test enable held high passes.
 
 Runs
-----
+~~~~
 
 Every run compares the original's reference with the mutant's synthesis in
 mode ``replace``, from two cycles of reset, with ``scan_en`` held at 0. The
@@ -70,7 +180,7 @@ scratch folder. The block run compares
 applied, 216,847 cells in the mutant's synthesis.
 
 Mutant 26 at the demapper's ports
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The difference that the check found with the banks' model is real at the
 demapper's ports. We replayed its inputs in the simulator on the original
@@ -89,7 +199,7 @@ a write of bank 1 only after such a late drop, but its model run ended
 without an answer rather than with a witness.
 
 Sign-off
---------
+~~~~~~~~
 
 No RTL or testbench file changed, so the check's own draw is the same
 afterwards. ``signoff run signoff/narok_irc.toml --only
@@ -98,7 +208,7 @@ design, bench (``bench_accumulate_cycles`` 2,476), coverage and mutants, with
 the same four survivors, and ended ``SIGNOFF PARTIAL`` as ``--only`` does.
 
 Longer budgets
---------------
+~~~~~~~~~~~~~~
 
 A later run gave the model runs a budget of 12,600 s, with ``make
 mutant-equivalence EQ_THREADS=2 EQ_BUDGET_S=12600`` and ``MUTANTS`` set to
@@ -122,7 +232,7 @@ Four to five times the earlier runs' time decided nothing, so a longer
 budget alone is not the way to a proof for these mutants.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutants 26, 101 and 103 were not proved, and they stay survivors with the
 reasons in the verification document. The check compares macros at their pins,
