@@ -1,7 +1,7 @@
 #!/bin/bash
 # The team's tools, the open tools and the kit that the build calls
 missing=0
-for command in gatesyn laypnr eqcheck poppy signoff openroad verilator python3 sha256sum make; do
+for command in gatesyn laypnr eqcheck poppy signoff openroad yosys verilator python3 sha256sum make; do
   if ! command -v "$command" > /dev/null; then
     echo "missing command: $command"
     missing=1
