@@ -669,7 +669,15 @@ Resets and gates
 ~~~~~~~~~~~~~~~~
 
 After ``rst_core_n`` is released the synchronizer holds the block in reset
-for two more edges, and the registers first change at the third. A gated
+for two more edges, and the registers first change at the third. The
+synchronizer's output (through the ``test_mode`` bypass) reaches about 10,300
+register reset pins through a buffer tree that the flow plans after global
+placement: clusters of at most eight loads, cut by halving each set along
+its longer side, ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` one level
+up and ``sg13g2_buf_16`` above, each at its cluster's centre, six levels in
+all. Its nets are held against every later repair, because release 1.0's
+slew repair after global routing had strung up to 28 buffers in series on
+the reset net and cut recovery at the slow corner from +2.7 to +0.4 ns. A gated
 unit takes an edge only in a cycle where its gate enable (see Clock gating)
 is high, and a register behind a closed gate keeps its value. This is
 visible once: the pilot unit's ready is low after a reset and rises only
@@ -866,13 +874,17 @@ Floorplan
 
 The outline is a 3:2 rectangle sized for 52% starting utilization: standard
 cells after scan insertion (every flip-flop counted at its scan twin's area)
-plus the macros, over the core. At RTL freeze (commit ea5c5c9) the netlist
-holds 1,279,466 um2 of cells and 865,731 um2 of macros, which gives a die of
-2,517.48 x 1,678.32 um (4,225,137 um2) with a core margin of 10.08 um in x
-and 11.34 um in y (``flow/outline.tcl`` computes it from the synthesized
-netlist, with the die height a whole number of 3.78 um rows). The plan's
-first estimate was 2,100 x 1,400 um for 600,000 um2 of cells; the design came
-out larger, as the section on size explains.
+plus the macros, over the core. At release 1.1's RTL freeze (commit
+84d3327) the netlist holds 1,195,501 um2 of cells and 865,731 um2 of macros,
+which gives a die of 2,466.45 x 1,644.30 um (4,055,584 um2) with a core
+margin of 10.08 um in x and 11.34 um in y (``flow/outline.tcl`` computes it
+from the synthesized netlist, with the die height a whole number of 3.78 um
+rows). Release 1.0's netlist held 1,279,466 um2 of cells, for a die of
+2,517.48 x 1,678.32 um (4,225,137 um2). The bank gates took the hold
+multiplexers out, so the die is 4% smaller, and the RE column (1,260 um)
+still fits the core's 1,621.62 um height. The plan's first estimate was
+2,100 x 1,400 um for 600,000 um2 of cells; the design came out larger, as
+the section on size explains.
 
 Data flows from west to east. The regions keep the plan's widths where the
 plan fixed them, and the wider die goes to the middle.
@@ -974,11 +986,13 @@ deselect.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ea5c5c9. From there a change to the RTL needs a
-reason from a report, a review or a failing test. The outline that 52%
-starting utilization gives from the measured cell and macro area is
-2,517.48 x 1,678.32 um, or 4,225,137 um2 of die, which is the figure for a
-goal on ``die_area_um2``.
+Release 1.0's RTL was frozen at commit ea5c5c9, with an outline of
+2,517.48 x 1,678.32 um (4,225,137 um2), which is the figure for the goal on
+``die_area_um2``. Release 1.1 changed the RTL for register-bank clock
+gating, and its RTL is frozen at commit 84d3327. From there a change to the
+RTL needs a reason from a report, a review or a failing test. The outline
+that 52% starting utilization gives from that netlist is 2,466.45 x
+1,644.30 um (4,055,584 um2), so the goal still holds with room to spare.
 
 Stepping B
 ----------
