@@ -98,9 +98,10 @@ Both read ports (pilot unit and lanes) ask for a word index ``w = k[9:1]``
 ``rd_addr``; in a cycle where ``rd_gnt`` is high the request is taken;
 ``rd_valid`` is high exactly three cycles later with the data. The request
 reaches each antenna pair's macros through a register of its own at the
-macro pins, and the 384 read registers capture the macro outputs in every
-cycle without an enable or a reset, because their contents are used only in
-the cycle that ``rd_valid`` marks. The lanes win
+macro pins, and the 384 read registers capture the macro outputs without a
+hold multiplexer or a reset, because their contents are used only in the
+cycle that ``rd_valid`` marks. Each macro's 48 read registers sit behind a
+gate that opens only for the edge after that macro's read. The lanes win
 over the pilot unit. Writes happen only while both readers are idle, because
 the hold-off keeps the next subframe out until the lanes are done and the
 pilot unit only starts on a closed subframe.
