@@ -77,7 +77,7 @@ Stepping B: diagonal load from register 0x06 (DIAG_LOAD) into the solver's load 
    assign crc_error = evaluate & format_ok & ~crc_ok;
 --- a/rtl/irc_solver.sv
 +++ b/rtl/irc_solver.sv
-@@ -80,6 +80,9 @@
+@@ -87,6 +87,9 @@
    logic [31:0] aux_word;
  
    logic capture_diagonal;
@@ -87,7 +87,7 @@ Stepping B: diagonal load from register 0x06 (DIAG_LOAD) into the solver's load 
    logic [32:0] diagonal_re;
    logic [32:0] scale_source;
    logic [32:0] diagonal_or;
-@@ -179,7 +182,12 @@
+@@ -186,7 +189,12 @@
  
    // Diagonal load and the normalization exponent
    assign capture_diagonal = staged_entry < 4'(2 * PASS1_READS);
