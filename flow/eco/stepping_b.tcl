@@ -166,8 +166,8 @@ puts "ECO: [llength $cells] cells in the delta netlist"
 # Delta ports on the start database
 array set port_net {}
 set port_net(rst_n) [pin_net [register_inst u_config.latched_alpha\[0\]] RESET_B]
-# The reset tree's nets are held against changes; the leaf that the new registers join is let go,
-# so that they can connect and the repair can buffer it past the fanout limit
+# The reset tree's nets are held against changes. The leaf that the new registers join is let go
+# until the repair has buffered it past the fanout limit, and is held again after it.
 $port_net(rst_n) setDoNotTouch 0
 set port_net(accept_n) $accept_n
 set port_net(control_format) [q_net u_ingest.u_parser.control_format\[0\]]
@@ -205,22 +205,69 @@ foreach {name output} $retarget {
   lappend new_d [register_inst $name] $port_net($output)
 }
 
-# Loads of the staged real part, scan excepted, move to the loaded diagonal
+# Loads of the staged real part move to the loaded diagonal
+# Where the layout buffers a staged bit, the buffer's input moves like any other load, so the
+# adder's output drives the root of that bit's tree. The buffers stay as sized for their loads,
+# which costs no cell and moves nothing, where taking the loads out from behind them would leave
+# dead buffers and long new wires. A scan input behind such a buffer goes back onto the register's
+# Q net, because the chain must still see the register and not the loaded diagonal.
+proc buffer_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[buffer_cell $inst]} {
+      set loads [concat $loads [tree_loads [pin_net $inst X]]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set moved_loads {}
+set rehomed_scan {}
+set rewired_nets {}
+set buffered_bits 0
 for {set bit 0} {$bit < 32} {incr bit} {
   set staged $port_net(staged_re\[$bit\])
   set port_net(diagonal_re\[$bit\]) [odb::dbNet_create $block eco_b_diagonal_re\[$bit\]]
+  set buffered 0
   foreach iterm [$staged getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
       continue
     }
     set load [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      utl::error FLW 965 "[$staged getName] is buffered; the ECO moves only direct loads"
+    if {[buffer_cell $load]} {
+      set scan {}
+      set function 0
+      foreach leaf [tree_loads [pin_net $load X]] {
+        if {[[$leaf getMTerm] getName] eq "SCD"} {
+          lappend scan $leaf
+        } else {
+          incr function
+        }
+      }
+      if {$function == 0} {
+        continue
+      }
+      foreach leaf $scan {
+        lappend rehomed_scan $leaf $staged
+        dict set rewired_nets [[$leaf getNet] getName] [$leaf getNet]
+      }
+      set buffered 1
     }
     lappend moved_loads $iterm $port_net(diagonal_re\[$bit\])
   }
+  incr buffered_bits $buffered
 }
+puts "ECO: $buffered_bits staged bits buffered, [expr {[llength $rehomed_scan] / 2}] scan inputs back on their register"
 
 # Register names of the reference netlist
 # The new flops take the names that the resynthesized RTL gives them, so that sign-off pairs them.
@@ -284,7 +331,7 @@ foreach {inst net} $new_d {
   $d disconnect
   $d connect $net
 }
-foreach {iterm net} $moved_loads {
+foreach {iterm net} [concat $moved_loads $rehomed_scan] {
   $iterm disconnect
   $iterm connect $net
 }
@@ -360,8 +407,8 @@ proc spread_new_cells {rounds} {
 spread_new_cells 20
 
 # Clock leaves
-# A flop goes on the nearest leaf of the ungated clk_core tree that has fewer than eight sinks,
-# two at most on a leaf, since the tree was built with leaves of six for this purpose.
+# The new flops join the ungated clk_core leaves that clock the configuration registers, up to
+# the kit's fanout limit of eight on each leaf. Stepping A keeps at least 16 free pins on them.
 proc ungated_core_leaf {net} {
   set visited 0
   while {$visited < 64} {
@@ -382,40 +429,64 @@ proc ungated_core_leaf {net} {
   return 0
 }
 
+set flop_masters {}
+dict for {plain scan} $scan_twin {
+  dict set flop_masters $plain 1
+  dict set flop_masters $scan 1
+}
+set leaf_limit 8
 set leaves {}
+set free_pins 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set sinks 0
   set only_flops 1
+  set configuration 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
+    set inst [$iterm getInst]
+    if {![dict exists $flop_masters [[$inst getMaster] getName]]} {
       set only_flops 0
+    }
+    if {[string match u_config.* [string map {\\ ""} [$inst getName]]]} {
+      set configuration 1
     }
     incr sinks
   }
-  if {$only_flops && $sinks > 0 && $sinks < 8 && [ungated_core_leaf $net]} {
+  if {$only_flops && $configuration && [ungated_core_leaf $net]} {
     lassign [net_pins_centre $net {}] x y count
     lappend leaves [list $net $sinks [expr {$x / $count}] [expr {$y / $count}]]
+    incr free_pins [expr {max(0, $leaf_limit - $sinks)}]
   }
 }
-puts "ECO: [llength $leaves] ungated clk_core leaves with room"
+puts "ECO: [llength $leaves] ungated clk_core leaves of the configuration registers, $free_pins free pins"
+if {$free_pins < [llength $new_flops]} {
+  utl::error FLW 969 "The configuration registers' leaves have $free_pins free pins for [llength $new_flops] new flops"
+}
 
-# Leaves for the flops
-# A flop goes on the leaf nearest to its logic and sits among that leaf's registers, so that the
-# leaf's wires stay short; its data paths have several nanoseconds to spare.
-set used_leaf {}
+# The descriptor copies pick first, because they start the load stage's new paths; the register
+# itself only feeds them and the read-back.
+set copies {}
+set others {}
 foreach flop $new_flops {
+  if {[string match *latched_diag_load* [$flop getName]]} {
+    lappend copies $flop
+  } else {
+    lappend others $flop
+  }
+}
+set by_timing [concat $copies $others]
+foreach flop $by_timing {
   lassign $place([$flop getName]) x y
   set best -1
   set best_distance 0
   for {set i 0} {$i < [llength $leaves]} {incr i} {
     lassign [lindex $leaves $i] net sinks leaf_x leaf_y
-    if {$sinks >= 8 || [dict exists $used_leaf [$net getName]] && [dict get $used_leaf [$net getName]] >= 2} {
+    if {$sinks >= $leaf_limit} {
       continue
     }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -429,7 +500,6 @@ foreach flop $new_flops {
   }
   lassign [lindex $leaves $best] net sinks leaf_x leaf_y
   [$flop findITerm CLK] connect $net
-  dict incr used_leaf [$net getName]
   lset leaves $best 1 [expr {$sinks + 1}]
   set place([$flop getName]) [list $leaf_x $leaf_y fixed]
   puts [format "ECO: %s on %s, %.0f um from its place" [$flop getName] [$net getName] [expr {$best_distance / double($micron)}]]
@@ -572,9 +642,15 @@ puts [format "ECO: new cells legalized at most %.1f um from their places" [expr 
 # Start cells and every net that the ECO did not touch are held, so that the repairs size and
 # buffer only the new logic and the nets that it joined. The start cells also stay locked, since
 # the repairs otherwise make room for their buffers by moving neighbours, clock buffers too.
-# The tree is built, so clocks propagate.
+# The constraints are read as after the tree, so that port budgets count from it as at sign-off,
+# and in the functional mode. Read as before the tree, every port missed by its insertion delay
+# (llr_data by 0.7 ns, hold at the inputs by 2.2 ns), and the repair took back each of its setup
+# fixes for the hold that they seemed to cost.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 set touched {}
@@ -589,12 +665,17 @@ foreach inst $new_insts {
 foreach {inst net} $new_d {
   dict set touched [[[$inst findITerm D] getNet] getName] 1
 }
+# The reset tree is held already and stays so; only what is held here is let go afterwards.
+set held_insts {}
 foreach inst $start_insts {
-  $inst setDoNotTouch 1
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -602,26 +683,30 @@ foreach net [$block getNets] {
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.2
 report_worst_slack -max
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+# The repairs rebuild some of the new logic, so the new cells are found again: every start cell
+# is held at this point.
+set new_insts {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && [lsearch -exact $new_insts $inst] < 0} {
+  if {![$inst isDoNotTouch]} {
     lappend new_insts $inst
   }
 }
-puts "ECO: the repairs added [expr {[llength [$block getInsts]] - $before}] buffers"
+puts "ECO: the repairs added [expr {[llength [$block getInsts]] - $before}] cells"
 
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $start_insts {
+foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+$port_net(rst_n) setDoNotTouch 1
 check_placement
 
 # Routing of every net that changed
@@ -639,6 +724,9 @@ foreach {inst net} $new_d {
 }
 for {set bit 0} {$bit < 32} {incr bit} {
   dict set changed [$port_net(staged_re\[$bit\]) getName] $port_net(staged_re\[$bit\])
+}
+dict for {name net} $rewired_nets {
+  dict set changed $name $net
 }
 dict for {name net} $changed {
   set wire [$net getWire]
