@@ -93,3 +93,83 @@ What failed or went unchecked
   fill (86%) limits how close the new cells come to their loads.
 - The trials did not run DRC, LVS, antennas, power or IR drop; the whole
   sign-off run of stepping B does.
+
+Release 1.1
+-----------
+
+We redid stepping B on release 1.1's routed stepping A, with its bank clock
+gates, its planned core reset tree and the same ECO limits. The patch to the
+RTL has the same content as before, and only its solver hunks moved to the
+new line numbers, so it still applies with no fuzz.
+
+The first run stopped in the script with ``FLW-0965``, because the layout now
+buffers ``u_solver.staged[31]``, which drives both the sign bit and its
+extension. The script now treats such a buffer's input as one more load and
+moves it to the loaded diagonal, so the adder's output drives the root of the
+existing buffer tree. The buffers stay as they were sized, and nothing is
+added or moved for them. Taking the loads out from behind the buffers would
+have left dead buffers, which the frozen placement counts, and longer new
+wires. A scan input behind such a buffer would go back onto the register's own
+Q net. On this layout one staged bit is buffered and no scan input sits
+behind it.
+
+Three more changes to the script came out of the first complete runs:
+
+- The new flops join only the ungated ``clk_core`` leaves that clock
+  configuration registers, found by query. Stepping A has 19 such leaves with
+  46 free pins under the fanout limit of 8, against the 16 needed, and the
+  script stops if there are fewer. The descriptor copies pick their leaves
+  first, because they start the new paths of the load stage.
+- The repair now reads the constraints as they are read after the clock tree,
+  in the functional mode. Read as before the tree, every port seemed to miss by
+  its insertion delay (``llr_data`` by 0.7 ns and hold at the inputs by
+  2.2 ns), and the repair took back each of its setup fixes for the hold it
+  seemed to cost. The load stage then missed by 0.04 ns in the final report.
+- The repair can rebuild new logic, so the new cells are collected again after
+  it. The reset tree's held nets and cells stay held, and the reset leaf that
+  the new registers join is held again once it is buffered.
+
+=========================================  ==================  ==================
+Figure                                     Stepping A          Stepping B
+=========================================  ==================  ==================
+cells added, sign-off ``frozen``           none                282 (236 + 46)
+cells moved, removed or resized            none                0
+load stage slack, func, slow               +2.52 ns            +0.712 ns
+worst setup slack, func                    +0.35 ns            +0.401 ns
+worst hold slack                           +0.03 ns            +0.021 ns
+power, typical, workload run               not run here        54.094 mW
+=========================================  ==================  ==================
+
+Of the 282 added cells, 236 come from the synthesized added logic and 46 from
+the repairs, most of them on the scan wires to the eight chains (0.4 to 2.0 mm
+long) and on the reset leaf. The load-stage figure for stepping B is from the
+sign-off run (``u_solver.shifted_re[8]``, with ``u_solver.scale[0]`` at
++0.745 ns). The figures for stepping A come from a timing session of our own on
+its routed database and SPEF with the same constraints, which read stepping B
+within 0.06 ns of sign-off.
+
+The equivalence check proved the final netlist equal to the patched RTL
+(exit 0, with ``scan_en`` held at 0). The sign-off run of the checks that judge
+the ECO and timing gave these lines::
+
+    PASS  placement    3 of 3 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    ERROR goals        3 of 4 items passed
+            error bench_accumulate_cycles: this run measured no figure bench_accumulate_cycles
+    figures: ... power_mw=54.094 period_ns=7.142 setup_slack_ns=0.40077 hold_slack_ns=0.020744 eco_instances=282
+
+Goals ``eco_instances`` (282, at most 300), ``power_mw`` (54.094, at most 60)
+and ``die_area_um2`` passed. The fourth goal, the workload's accumulation
+cycles, fails only because that run left out the bench. The bench run of
+stepping B on its own passed its 16 items and measured 2,476 cycles.
+
+Open points. The new check on free leaf pins (``FLW-0969``) has not yet been
+seen to fail on a bad input. The antenna, IR-drop, DRC, LVS, crossing and
+gate-level checks were not run on this stepping. The lock check had no locked
+limits to compare in the worktree. The ECO holds 18 instances of spare
+instance budget.
