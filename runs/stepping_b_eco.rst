@@ -171,5 +171,5 @@ stepping B on its own passed its 16 items and measured 2,476 cycles.
 Open points. The new check on free leaf pins (``FLW-0969``) has not yet been
 seen to fail on a bad input. The antenna, IR-drop, DRC, LVS, crossing and
 gate-level checks were not run on this stepping. The lock check had no locked
-limits to compare in the worktree. The ECO holds 18 instances of spare
-instance budget.
+limits to compare in this checkout. The ECO leaves 18 of its 300
+instances unused.
