@@ -362,7 +362,7 @@ gated at two levels. A unit gate stops a whole unit between subframes, and a
 bank gate gives each group of flops that shares one load enable a clock of
 its own, which rises only in the cycles where the group loads. A register on
 a bank gate takes its D input at every edge of that clock and has no hold
-multiplexer. There are 188 gates: 5 unit gates and 183 bank gates.
+multiplexer. There are 200 gates: 5 unit gates and 195 bank gates.
 
 Every gate is an ``irc_clock_gate``, which wraps sg13g2_slgcp_1 (a latch that
 takes the enable while the clock is low, and an AND). Its test enable is on
@@ -371,6 +371,9 @@ takes the enable while the clock is low, and an AND). Its test enable is on
 The pilot unit, averager, solver, lanes and the demapper's accumulation and
 read-out logic each have a unit gate that is open while the unit has work:
 its input hand-off is valid, it is busy, or its output hand-off is not empty.
+The demapper's gate follows its data rather than the subframe: it is open
+while combined REs arrive or are in its stages, and for the read-out and the
+status word, but not while it only waits for the rest of a subframe.
 The bank gates in these units take the unit's gated clock, so such a bank
 has two gates in series on its clock path. The demapper's descriptor copy
 and open group are the exception, because they sit with its event and status
@@ -386,8 +389,8 @@ they answer the ports at any time. A gate that stopped them could leave
 ``smp_ready`` high while no register captures the beat, or present the same
 output word again in every cycle once ``llr_ready`` rises. The ingest's bank
 gates do not touch this logic. They clock only its storage (the (symbol, RB)
-table, the RE buffer's write data pins, the event queue entries and the
-subframe counter), and the framing, pointers and flags around it keep the
+table, the RE buffer's write data pins and read registers, the event queue
+entries and the subframe counter), and the framing, pointers and flags around it keep the
 ungated clock.
 
 Configuration registers and descriptor copies
@@ -486,7 +489,7 @@ Every enable is qualified by a register with a reset, so it is 0 or 1 from
 the first clock after reset in a four-state simulation, and the bank's flops
 never take an unknown clock. ``make check-gate-enables`` reads every
 ``irc_clock_gate`` enable in the four-state simulation and fails on one that
-is not known. It passes on the RTL of this release with all 188 gates.
+is not known. It passes on the RTL of this release with all 200 gates.
 
 Register groups by unit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +502,7 @@ edges from ``make gate-loads``. For ungated groups with a load enable they
 come from ``scripts/enable_loads.sh``, which counts the edges of the group's
 clock with its enable high in the same run. "Every edge" means a register
 without a load enable. The unit gates were open for 6,337 cycles (pilot),
-4,376 (averager), 10,440 (solver), 11,856 (lanes) and 22,680 (demapper).
+4,376 (averager), 10,440 (solver), 11,856 (lanes) and 13,298 (demapper).
 
 .. table:: Ingest (ungated clock, 23,127 edges)
 
@@ -513,7 +516,8 @@ without a load enable. The unit gates were open for 6,337 cycles (pilot),
    RE buffer write data pins       4 x 25     ``write_pending``                       6,912 each       ``u_data_gate`` in each antenna pair
    RE buffer write stage           107        none                                    every edge       used only in the cycle ``write_pending`` marks
    RE buffer address, read timing  56         none                                    every edge       drive the macros in every cycle
-   RE buffer read registers        384        none                                    every edge       take the macro outputs in every cycle, at 1.3 ns
+   RE buffer read registers        8 x 48     read sent to this macro (registered)    1,984 or         ``u_read_gate`` in each macro, open for the edge
+                                                                                      2,048 each       after the macro's read
    event queue entries             4 x 45     push and its write index                2 each           ``u_entry_gate`` in each entry
    event queue pointers and fill   7          push or pop                             8 and 8          too narrow, and beside the port logic
    subframe counter                16         ``desc_latch``                          8                ``u_subframes_gate``
@@ -614,7 +618,7 @@ entries 0 to 19 only.
                                                                                       edge             steps through the table lookup
    ==============================  =========  ======================================  ===============  ====================================================
 
-.. table:: Demapper (accumulation and read-out below the unit gate, 22,680 edges)
+.. table:: Demapper (accumulation and read-out below the unit gate, 13,298 edges)
 
    ==============================  =========  ======================================  ===============  ====================================================
    Group                           Bits       Load enable                             Loads            Gate, or reason for none
@@ -625,11 +629,12 @@ entries 0 to 19 only.
    read-out queue entries          4 x 33     read data and its write index           360 each         ``u_entry_gate`` in each entry
    bank write data                 4 x 32     write select of bank b                  1,440 each       ``u_din_gate`` in each bank
    input spare entry               96         a beat that meets a full head           8                ``u_spare_gate``
-   LLR stages                      544        no stall from the banks                 22,680           advance in every cycle, and the stall goes through
+   LLR stages                      544        no stall from the banks                 13,298           advance in every cycle, and the stall goes through
                                                                                                        the banks' 10-bit position compare
    input head                      97         no stall and a beat or the spare        5,768 beats      same stall
-   bank pins, stages, read data    306        none                                    every edge       drive the macros and take their outputs in every
-                                                                                                       cycle
+   bank read registers             4 x 32     read of bank b in the second stage      1,440 each       ``u_read_gate`` in each bank, open for the edge
+                                                                                                       after the bank's read
+   bank pins and stages            178        none                                    every edge       drive the macros in every cycle of the unit
    status and read-out control     62         several                                 up to every      narrow, or cleared in every cycle outside the
                                                                                       edge             read-out
    output skid buffer              105        output handshake                        23,125           port-facing, and loads in almost every cycle
@@ -866,9 +871,10 @@ signed-off run of commit cf8d1cf counted 74,233 for stepping A and 74,468
 for stepping B, so a netlist 30% larger would fail the check.
 
 Release 1.1 gates the clock at register banks (see Clock gating), which
-takes out most hold multiplexers. Its RTL synthesizes to 62,911 cells, 188 of
-them clock gates and 10,963 of them registers, against 74,247 at RTL freeze,
-and the release's limit is 68,000.
+takes out most hold multiplexers. Its RTL at the release's freeze (commit
+84d3327) synthesizes to 62,692 cells, 200 of them clock gates and 10,963 of
+them registers, against 74,247 at release 1.0's freeze, and the release's
+limit is 68,000.
 
 Floorplan
 ---------
