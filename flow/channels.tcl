@@ -192,3 +192,60 @@ proc close_channels {} {
     puts "Channels: [$group getName] closed with [llength [$group getInsts]] cells"
   }
 }
+
+# Unit fences
+# The tree builder keeps its buffers out of a fence that they are not members of, so a gated tree
+# inside the solver or demapper fence ran to the fence's edge and back, up to 300 um from its gate,
+# and the builder padded every other branch to match. The fences are therefore no regions while the
+# tree is built; afterwards each becomes a region again with every cell inside it as a member.
+proc open_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [string match *_channel_* [$region getName]]} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lappend boxes [list [$group getName] [$region getRegionType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  odb::dbStringProperty_create $block fences $boxes
+  puts "Fences: [llength $boxes] opened"
+}
+
+proc close_fences {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block fences]
+  if {$property eq "NULL"} {
+    utl::error FLW 952 "No fences were opened"
+  }
+  set groups {}
+  foreach entry [$property getValue] {
+    lassign $entry name type x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    lappend groups [odb::dbGroup_create $region $name] $x0 $y0 $x1 $y1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach {group x0 y0 x1 y1} $groups {
+      if {[$cell xMin] >= $x0 && [$cell yMin] >= $y0 && [$cell xMax] <= $x1 && [$cell yMax] <= $y1} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  odb::dbProperty_destroy $property
+  foreach {group - - - -} $groups {
+    puts "Fences: [$group getName] closed with [llength [$group getInsts]] cells"
+  }
+}

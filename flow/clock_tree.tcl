@@ -1,4 +1,5 @@
-# Clock tree set-up: SRAM clock pins early, and the channels open to the tree and to repair
+# Clock tree set-up: SRAM clock pins early, the channels open to the tree and to repair, and the
+# unit fences open to the tree
 global plan
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] channels.tcl]
@@ -10,3 +11,4 @@ set_clock_latency [expr {-$plan(sram_clock_lead)}] $sram_clocks
 puts "Clock tree: [llength $sram_clocks] SRAM clock pins set $plan(sram_clock_lead) ns ahead"
 
 open_channels
+open_fences

@@ -1,5 +1,6 @@
-# Clock leaves that the channels drew away from their registers
+# Unit fences back, and clock leaves that the channels drew away from their registers
 source [file join [file dirname [info script]] channels.tcl]
+close_fences
 puts "Regions: [buffers_into_regions] clock buffers joined the region of their loads"
 puts "Channels: [leaves_out_of_channels] clock leaves moved back to their registers"
 puts "Channels: [buffers_to_macro_pins] SRAM output buffers moved back to their pins"
