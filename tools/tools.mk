@@ -30,12 +30,12 @@ count_units = SYNTH_BY_UNIT=1 $(synthesize) && python3 -B tools/unit_counts.py $
 # Layout: OpenROAD-flow-scripts on laypnr
 LAYOUT_EXE := /usr/local/bin/laypnr
 
-# laypnr's tree builder: leaves of six within 60 um, skew bounded (it spends skew on timing
-# otherwise), leaf slew 0.1 ns at the slow corner for 150 ps at the typical one, strong cells
-# only, and the SRAM clock pins' latency from flow/clock_tree.tcl built as skew. CTS_ARGS takes
-# the place of CTS_CLUSTER_SIZE and the like.
-CTS_OPTIONS := -sink_clustering_size 6 -sink_clustering_max_diameter 60 -max_skew 0.1 -max_slew 0.1 \
-  -latency_as_skew -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# laypnr's tree builder: leaves of six within 100 um, each driven by a sg13g2_buf_4, skew bounded
+# (it spends skew on timing otherwise), leaf slew 0.12 ns at the slow corner for under 0.1 ns at the
+# typical one, strong cells only, and the SRAM clock pins' latency from flow/clock_tree.tcl built as
+# skew. CTS_ARGS takes the place of CTS_CLUSTER_SIZE and the like.
+CTS_OPTIONS := -sink_clustering_size 6 -sink_clustering_max_diameter 100 -sink_clustering_buffer sg13g2_buf_4 \
+  -max_skew 0.1 -max_slew 0.12 -latency_as_skew -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 ORFS_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='$(CTS_OPTIONS)'
 layout_script = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
