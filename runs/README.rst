@@ -37,4 +37,6 @@ Record                       Subject
                              random cycles, and their equivalence runs
 ``reset_tree.rst``           the core reset built as a planned tree; where the clock gates
                              stand
+``clock_tree_1_1.rst``       the clock tree through release 1.1's gates: fences open for
+                             the tree, wider leaf clusters, before and after
 ===========================  ==========================================================

@@ -31,3 +31,6 @@ release-1.0b,755dcfa,signoff,0.267,0.00,,0.053,,0,1447140,release run of steppin
 reset-before,e397763,route,0.12,0.00,,,,0,2302373,release 1.0 RTL and flow at 6 threads; setup at global route; reset net 3207 buffers 29 deep; recovery +2.431 ns at slow (runs/reset_tree.rst)
 reset-tree,8a9c083,route,0.61,0.00,,,,0,2294981,core reset built as a tree of 1461 buffers 6 deep and held; recovery +4.899 ns at slow (runs/reset_tree.rst)
 unit-gates-moved,8a9c083+,route,0.50,0.00,,,,0,2295568,trial: the five unit gates moved to their registers' centre; solver gate output 0.34 ns at global route; not kept (runs/reset_tree.rst)
+tree-before,82a904a,signoff,0.399,0.00,,0.021,,,2252574,release 1.1 RTL; sign-off slack electrical clocks power pass; clk_core latency 2.895 ns skew 0.358 ns at slow; 4522 clock buffers; 53.93 mW; clock-path slew check fails 0.272 ns (runs/clock_tree_1_1.rst)
+tree-fences,6e36414+,signoff,0.616,0.00,,0.044,,,2251400,trial: unit fences open for the tree and clusters of 100 um; latency 2.215 ns skew 0.237 ns; 3615 clock buffers; 56.63 mW; not kept (runs/clock_tree_1_1.rst)
+tree-kept,174391d,signoff,0.476,0.00,,0.056,,,2239332,fences open; clusters of 100 um driven by sg13g2_buf_4 at 0.12 ns; latency 2.233 ns skew 0.246 ns; 4197 clock buffers; 52.34 mW; clock-path slew 0.225 ns passes (runs/clock_tree_1_1.rst)
