@@ -949,8 +949,19 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk_core`` enters at the middle of the west edge and ``clk_fab`` at the
-north edge. Leaves hold at most six sinks, under the library's fanout limit
-of eight, so that stepping B's flops can join existing leaves. SRAM clock
+north edge. Leaves hold at most six sinks within 100 um, under the library's
+fanout limit of eight, so that stepping B's flops can join existing leaves,
+and each leaf is driven by an ``sg13g2_buf_4``. The 200 clock gates are nodes
+of the tree, and the builder balances the registers behind them with the
+rest. A bank gate with at most 64 sinks is moved to the middle of its
+registers after global placement, and the unit gates stay where placement
+puts them. The placement fences of the solver, the demapper and the fabric
+bands are opened while the tree is built and closed again after it, because
+the builder keeps its buffers out of a fence, so a gate inside one drove its
+first buffer at the fence edge and the rest of the tree was padded to match
+(the run record of release 1.1's clock tree). On the layout of that record
+the ``clk_core`` insertion delay is 2.23 ns on average at slow, with 0.25 ns
+of skew, 4,197 clock buffers and at most 12 buffer levels. SRAM clock
 pins are clocked about 0.4 ns before the registers, because SRAM inputs have
 over 5 ns of slack and their outputs about 1.3 ns. The flow reads the SDC
 again after the tree is built, so that port budgets count from the mean
@@ -958,13 +969,13 @@ arrival.
 
 The constraints limit the slew at every pin of the clock tree to 0.25 ns
 (``set_max_transition -clock_path``) in both modes and at every corner. We
-took the value from the tree as built at the slow corner. Leaves are built
-for 0.1 ns at the registers. The trunk's buffers drive their next level up to
+took the value from the tree as built at the slow corner. The trunk's buffers drive their next level up to
 about 200 um away, and after extraction those far inputs read 0.18 to 0.22 ns
 (the trial layouts in the run record of the clock-path limit). A limit of
 0.2 ns failed on three such inputs, and building the trunk for it made the
 tree deeper or the wires worse, so the limit is 0.25 ns, which leaves about
-0.03 ns over the worst trunk input. The tree builder reads the limit. At the
+0.03 ns over the worst trunk input. The tree builder reads the limit, and
+leaves are built for 0.12 ns at the registers. At the
 typical corner the trunk inputs read about three quarters of their slow
 slew, and sign-off's own bar of 150 ps there applies only to the registers'
 clock pins, which the leaves keep far below it. The project's
