@@ -433,6 +433,23 @@ inverse square root, so one Newton step leaves about 0.04% and each weight
 passes through two inverse roots, and the rounding of the roughly 30 MACs on
 the longest path adds less than one LSB each, scaled by at most 2.
 
+Clock gate enables
+------------------
+
+A bank's flops start unknown when its gate's enable is unknown after reset,
+and the four-state bench looks only at control outputs, so a bank that
+reaches no control output in its short run would go unseen. The gate enable
+check lists every clock gate (the ``irc_clock_gate`` instances of the
+elaborated RTL, or the sg13g2_slgcp_1 cells of a netlist) and reads each
+enable in the same four-state simulation, at both edges of ``clk_core``
+from the first rising edge after ``rst_core_n`` falls. It fails on any
+unknown sample, on a list without gates, and when the four-state bench
+fails. It runs on the RTL in CI, and on the RTL and both steppings' final
+netlists in ``make signoff``. On a scratch copy with the reset of one
+qualifier removed (the (symbol, RB) table's ``write_q``) it failed on the
+one entry gate whose other terms were 1, while the four-state bench passed
+(run record of clock gate enables, Release 1.1).
+
 Netlist against the RTL
 -----------------------
 

@@ -73,3 +73,38 @@ u_solver.u_gate                   10440         23127     45.1              1044
 ======================  ===============  ============  =======  =================
 
 The build and run take about 21 s at 3 threads.
+
+Release 1.1
+-----------
+
+At release 1.1's RTL freeze (commit 84d3327) the check lists 200 gates, and
+it passed on the RTL and on the final netlist of a trial layout of that RTL
+(``make checks``), each in about 2 s::
+
+  FOUR STATE PASS: 75 core and 52 fabric samples known
+  GATE ENABLES PASS: 200 gates read at 148 clock edges from 3.571 ns, all known, 9 open at some edge
+  pass  gate enables: 200 clock gate enables known after reset on RTL
+  pass  gate enables: 200 clock gate enables known after reset on build/final/narok_irc.v
+
+It was seen to fail on a scratch copy of that RTL with one qualifier's reset
+removed: the (symbol, RB) table's ``write_q``, which qualifies all 84 entry
+gates, kept its value through reset instead of clearing. The four-state
+bench still passed, because no control output depends on the table during
+the run, and the check failed on the one entry whose symbol and RB match the
+reset values of ``symbol_q`` and ``rb_q``, where the unknown is not masked
+by a 0::
+
+  FOUR STATE PASS: 75 core and 52 fabric samples known
+  GATE ENABLE UNKNOWN: u_ingest.u_table.g_symbol[0].g_rb[0].u_entry_gate, 11 of 148 samples, first at 3.571 ns
+  GATE ENABLES FAIL: 1 of 200 gates unknown after reset
+  FAIL  gate enables: unknown clock gate enables on RTL
+
+The other 83 entries compare a known symbol or RB with a different index, so
+their enables are a known 0. The check therefore sees an unknown qualifier
+only on an enable whose other terms are 1 somewhere in the short run, as the
+release 1.0 trial showed too. The rule that every qualifier has a reset is
+kept by design, and the check finds the break where the run reaches it.
+
+The check is also a CI step on the RTL since this release. The final
+netlists of both steppings are checked by ``make signoff`` (run record of
+the release 1.1 sign-off).
