@@ -836,20 +836,20 @@ The table sets the plan's estimates against the first synthesis at
 the run record of the first synthesis). Logic cells leave out buffers and
 tie cells, and the plan's lanes were estimated at ``LANES`` = 4.
 
-=============  =====================  ========================
-Unit           Planned cells          Measured logic cells
-=============  =====================  ========================
-ingest         3,500                  8,252
-pilot          5,000                  19,566
-averager       1,500                  4,836
-solver         9,000                  13,140
-lanes          10,000 at LANES = 4    14,178
-demapper       3,000                  10,298
-pass-through   1,000                  576
-configuration  part of the ingest     174
-logic cells    33,000                 71,349
-all cells      about 32,000           74,454
-=============  =====================  ========================
+=============  =====================  ========================  ========================
+Unit           Planned cells          Measured logic cells      Release 1.1 logic cells
+=============  =====================  ========================  ========================
+ingest         3,500                  8,252                     4,975
+pilot          5,000                  19,566                    15,700
+averager       1,500                  4,836                     4,576
+solver         9,000                  13,140                    11,096
+lanes          10,000 at LANES = 4    14,178                    14,124
+demapper       3,000                  10,298                    9,441
+pass-through   1,000                  576                       576
+configuration  part of the ingest     174                       176
+logic cells    33,000                 71,349                    61,153
+all cells      about 32,000           74,454                    63,093
+=============  =====================  ========================  ========================
 
 Every unit but the pass-through came out larger, the pilot unit and the
 demapper more than three times. The kit
@@ -874,7 +874,11 @@ Release 1.1 gates the clock at register banks (see Clock gating), which
 takes out most hold multiplexers. Its RTL at the release's freeze (commit
 84d3327) synthesizes to 62,692 cells, 200 of them clock gates and 10,963 of
 them registers, against 74,247 at release 1.0's freeze, and the release's
-limit is 68,000.
+limit is 68,000. The last column of the table comes from ``make
+synth-units`` at that commit, which keeps the units apart and so counts 401
+cells more than the flat netlist (logic totals include 487 cells at the top
+level). The ingest lost most (its table and event queue), the lanes least,
+because their pipeline advances in every cycle and keeps its multiplexers.
 
 Floorplan
 ---------
