@@ -34,3 +34,5 @@ unit-gates-moved,8a9c083+,route,0.50,0.00,,,,0,2295568,trial: the five unit gate
 tree-before,82a904a,signoff,0.399,0.00,,0.021,,,2252574,release 1.1 RTL; sign-off slack electrical clocks power pass; clk_core latency 2.895 ns skew 0.358 ns at slow; 4522 clock buffers; 53.93 mW; clock-path slew check fails 0.272 ns (runs/clock_tree_1_1.rst)
 tree-fences,6e36414+,signoff,0.616,0.00,,0.044,,,2251400,trial: unit fences open for the tree and clusters of 100 um; latency 2.215 ns skew 0.237 ns; 3615 clock buffers; 56.63 mW; not kept (runs/clock_tree_1_1.rst)
 tree-kept,174391d,signoff,0.476,0.00,,0.056,,,2239332,fences open; clusters of 100 um driven by sg13g2_buf_4 at 0.12 ns; latency 2.233 ns skew 0.246 ns; 4197 clock buffers; 52.34 mW; clock-path slew 0.225 ns passes (runs/clock_tree_1_1.rst)
+gated-first,19f5139,signoff,-0.143,,,0.021,,,,first layout of the bank-gated RTL with 188 gates at 8 threads; sign-off slack fails by 0.143 ns on 15 endpoints (combiner lane select into the lanes); 63.33 mW on the workload
+gated-read,84d3327,signoff,0.585,0.00,,0.028,,,,read registers gated and the demapper's gate following its data (200 gates); sign-off slack electrical clocks power pass; 55.63 mW
