@@ -72,7 +72,7 @@ stepping A's final netlist, whole block    registers paired one to one      2   
 =========================================  ===============================  ======  ======================================  ======
 
 The first row is the ``prove`` step of the Makefile, run by hand on release
-1.0's final netlist of stepping A (``tools/eqcheck.sh`` with the Makefile's
+1.0's final netlist of stepping A (the equivalence script in ``tools/`` with the Makefile's
 settings and the release synthesis's stages). It compares the block at its
 ports and at every macro pin from the same inputs, with the registers free,
 so the proof covers every register that reaches an output or a macro. The
