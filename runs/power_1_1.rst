@@ -6,8 +6,9 @@ to at most 60 mW at the typical corner on the workload run (the
 specification's Release 1.1 section). This record holds the figures that
 the changes are judged against. The "before" columns come from release
 1.0's release run (runs/release_1_0.rst) on the layout of commit e4e26ba,
-both steppings. The "after" columns are filled in by the run that signs
-off release 1.1.
+both steppings. The "after" columns come from release 1.1's recorded
+sign-off run on the layout of commit f2b6af0 (runs/signoff_6.rst), both
+steppings, summed by ``scripts/power_summary.py``.
 
 Power by class
 --------------
@@ -18,18 +19,18 @@ typical corner with the workload run's activity.
 ==================================  ==========  ==========  ==========  ==========
 Class                               A before    B before    A after     B after
 ==================================  ==========  ==========  ==========  ==========
-flip-flops                          42.28       42.37
-of it internal (clock pins)         40.48       40.58
-clock gates                         0.02        0.02
-clock-tree buffers and inverters    25.58       25.60
-macros (14 SRAMs)                   6.06        6.06
-logic                               4.98        4.99
-data buffers and inverters          4.31        4.32
-fill, antenna and tie cells         0.00        0.00
-total                               83.22       83.37
-flip-flops, count                   10,874      10,890
-clock gates, count                  5           5
-clock-tree buffers, count           2,822       2,822
+flip-flops                          42.28       42.37       24.36       24.46
+of it internal (clock pins)         40.48       40.58       22.63       22.72
+clock gates                         0.02        0.02        0.36        0.36
+clock-tree buffers and inverters    25.58       25.60       12.48       12.51
+macros (14 SRAMs)                   6.06        6.06        5.94        5.94
+logic                               4.98        4.99        5.22        5.23
+data buffers and inverters          4.31        4.32        3.97        3.99
+fill, antenna and tie cells         0.00        0.00        0.00        0.00
+total                               83.22       83.37       52.33       52.49
+flip-flops, count                   10,874      10,890      10,963      10,979
+clock gates, count                  5           5           200         200
+clock-tree buffers, count           2,822       2,822       4,197       4,197
 ==================================  ==========  ==========  ==========  ==========
 
 Power by unit
@@ -38,17 +39,17 @@ Power by unit
 ==============  ==========  ==========  ==========  ==========
 Unit            A before    B before    A after     B after
 ==============  ==========  ==========  ==========  ==========
-``u_ingest``    30.07       30.05
-``u_pilot``     7.00        7.00
-``u_average``   1.39        1.39
-``u_solver``    9.26        9.27
-``u_combine``   12.38       12.39
-``u_demap``     17.34       17.34
-``u_fabric``    5.25        5.25
-``u_config``    0.50        0.65
-``u_rst_sync``  0.03        0.03
-top             0.00        0.00
-total           83.22       83.37
+``u_ingest``    30.07       30.05       16.82       16.82
+``u_pilot``     7.00        7.00        4.55        4.55
+``u_average``   1.39        1.39        1.06        1.06
+``u_solver``    9.26        9.27        6.26        6.27
+``u_combine``   12.38       12.39       10.20       10.20
+``u_demap``     17.34       17.34       8.53        8.53
+``u_fabric``    5.25        5.25        4.40        4.40
+``u_config``    0.50        0.65        0.48        0.62
+``u_rst_sync``  0.03        0.03        0.03        0.03
+top             0.00        0.00        0.00        0.00
+total           83.22       83.37       52.33       52.49
 ==============  ==========  ==========  ==========  ==========
 
 How it was summed
@@ -125,3 +126,26 @@ flop and a solver buffer with eight leaves counts half to each. The per-unit
 clock-tree figures are therefore a guide for choosing banks and not a
 measurement. The unit rows cover the power at the typical corner with the
 workload run's activity only, as sign-off measures it.
+
+After
+-----
+
+Release 1.1 draws 52.33 mW (stepping A) and 52.49 mW (stepping B) on the
+workload run, against the goal of 60 mW, down 30.9 mW from release 1.0. The
+flip-flops' clock pins give 17.9 mW of it (40.48 to 22.63 mW internal) and
+the clock tree 13.1 mW (25.58 to 12.48 mW), although the tree has 4,197
+buffers against 2,822: the buffers below a bank gate switch only in the
+cycles where it opens. The 200 gates draw 0.36 mW. By unit the ingest fell
+most (30.1 to 16.8 mW, its table, RE-buffer read registers and event queue
+behind gates) and the demapper next (17.3 to 8.5 mW), after its unit gate
+was made to follow its data and its bank read registers were gated. The
+lanes fell least (12.4 to 10.2 mW), because their pipeline advances in every
+cycle of the unit and keeps its hold multiplexers.
+
+The first layout of the gated RTL drew 63.33 mW. Gating the RE-buffer and
+LLR-bank read registers for the edge after a read, and letting the
+demapper's gate follow its data (open in 57.5% of the cycles instead of
+98.1%), brought it to 55.63 mW. The planned reset tree took 1.7 mW more out
+of the repair buffers on the reset net (53.93 mW), and the clock tree built
+with the unit fences open and 100 um leaves another 1.6 mW (52.34 mW,
+runs/clock_tree_1_1.rst). The rows of these layouts are in the run table.
