@@ -31,12 +31,16 @@ Record                       Subject
                              equivalence runs
 ``gate_enables.rst``         clock gate enables after reset in the four-state run, and
                              each gate's enable-1 cycles on the workload run
-``power_1_1.rst``            release 1.0's power by cell class and by unit, both
-                             steppings, as the baseline of release 1.1
+``power_1_1.rst``            power by cell class and by unit, both steppings, release
+                             1.0 before and release 1.1 after
 ``rtl_check_points.rst``     the registers that sign-off's RTL check leaves to
                              random cycles, and their equivalence runs
 ``reset_tree.rst``           the core reset built as a planned tree; where the clock gates
                              stand
 ``clock_tree_1_1.rst``       the clock tree through release 1.1's gates: fences open for
                              the tree, wider leaf clusters, before and after
+``signoff_6.rst``            the sign-off run that recorded the figures of release 1.1's
+                             layout
+``release_1_1.rst``          the release run of release 1.1, both steppings, with the
+                             hand-off
 ===========================  ==========================================================
