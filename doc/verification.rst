@@ -454,9 +454,11 @@ Netlist against the RTL
 -----------------------
 
 Sign-off's rtl check compares the final netlist with the RTL register by
-register. On release 1.0 it proves every output, clock, reset and macro
-input, but leaves 1,191 of its 36,086 compare points on stepping A (1,228 on
-stepping B) to 20,000 random cycles, which find no difference. All of them
+register. It proves every output, clock, reset and macro input, but leaves
+some compare points to 20,000 random cycles, which find no difference: on
+release 1.0, 1,191 of 36,086 on stepping A (1,228 on stepping B), and on
+release 1.1, 1,059 of 36,353 on stepping A (1,048 of 36,401 on stepping B,
+the recorded run of release 1.1). All of them
 are bits of multiplier pipelines: the averager's update multipliers
 (``u_update_re``, ``u_update_im``), the lanes' products, the pilot unit's
 MACs, normalizer and result registers, and the demapper's LLR scaling. We
