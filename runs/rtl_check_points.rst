@@ -107,3 +107,25 @@ reads none of these proofs. The module proofs are of netlists synthesized
 alone, not of the layout's netlist, and only the block proof covers the
 final netlist. Stepping B's final netlist was proved at its ports by the
 release run alone and was not run again here.
+
+Release 1.1
+-----------
+
+The bank gates changed every module of the list, and release 1.1's recorded
+run (runs/signoff_6.rst) leaves 1,059 of 36,353 compare points on stepping A
+and 1,048 of 36,401 on stepping B to random cycles, again all in the
+multiplier pipelines. Both runs of the proof were repeated on the RTL frozen
+at 84d3327:
+
+* ``make unit-equivalence THREADS=2`` proved every module of the list
+  synthesized alone equal to its RTL from reset (exit 0 for each, 62 s in
+  all).
+* The ``prove`` step on release 1.1's final netlist of stepping A (the
+  layout of commit f2b6af0 from the clean clone, against the stages of its
+  own synthesis) ended ``EQUIVALENT (exit 0)`` in 25 s, with the registers
+  free and ``scan_en`` held at 0.
+* ``make eco-equivalence`` in the recorded run proved stepping B's final
+  netlist equal to the patched RTL (exit 0).
+
+The register-by-register claim was not tried again, since synthesis still
+drops unread register bits, so sign-off's note stays.
