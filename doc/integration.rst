@@ -1,15 +1,69 @@
 Integration notes
 =================
 
-Narok-IRC is delivered as one flat hard block of 2,517.48 x 1,678.32 um in
+Narok-IRC is delivered as one flat hard block of 2,466.45 x 1,644.30 um in
 IHP SG13G2, with 14 SRAM macros inside, signal pins on all four edges, supply
 pins on TopMetal1 and nothing drawn on TopMetal2. Two steppings are delivered:
 stepping A, and stepping B, which adds the diagonal load as a layout ECO on
 stepping A's routed database. Both have the same outline, pins, macros and
 clock tree, so either one drops into the same place on the chip's floorplan.
 
-Figures on this page come from the release run of release 1.0
-(runs/release_1_0.rst) unless a row names another run.
+Figures on this page are those of release 1.1. They come from the sign-off
+run that recorded the figures of release 1.1's layout (commit f2b6af0) for both
+steppings (Runs, recorded sign-off figures), and those of release 1.0 from the
+release run of release 1.0 (runs/release_1_0.rst).
+
+Changes against release 1.0
+---------------------------
+
+Release 1.1 gates the clock at register banks to save power and cells. The
+outline was recomputed from the smaller netlist at the same 52% starting
+utilization, so the die is 4% smaller. Function, registers, port budgets and
+the settings of the constraints are those of release 1.0, and so are the files
+and formats of the hand-off package. The figures that the chip has to take
+over are these:
+
+=======================================  ==========================  ==========================
+Figure                                   Release 1.0                 Release 1.1
+=======================================  ==========================  ==========================
+die                                      2,517.48 x 1,678.32 um      2,466.45 x 1,644.30 um
+core, upper right corner                 2,507.04, 1,666.98 um       2,456.16, 1,632.96 um
+west pins, y                             734.16 to 944.16 um         717.36 to 927.36 um
+east pins, y                             801.36 to 876.96 um         784.56 to 860.16 um
+north and south pins, x                  1,986.24 to 2,064.48 um     1,935.36 to 2,013.60 um
+fabric corridor, x                       1,980.4 to 2,080.4 um       1,929.5 to 2,029.5 um
+``clk_core`` arrival at slow, A and B    2.419 and 2.424 ns          2.209 and 2.224 ns
+``clk_fab`` arrival at slow              0.881 ns                    0.767 ns
+sample input max delay at slow, A        5.319 ns                    5.109 ns
+TopMetal1 straps, VDD and VSS            33 and 33                   33 and 32
+power at typical, A and B                83.2 and 83.4 mW            52.3 and 52.5 mW
+mean current on each rail                about 69 mA                 about 44 mA
+static IR drop, VDD and VSS              1.27 and 1.59 mV            0.80 and 1.91 mV
+LLR banks, x                             2,090.40 um                 2,039.52 um
+core scan chains, A                      1,323 or 1,324 flops        1,334 or 1,335 flops
+core scan chains, B                      1,325 or 1,326 flops        1,336 or 1,337 flops
+cells added by stepping B's ECO          276                         269
+=======================================  ==========================  ==========================
+
+The core keeps its lower left corner at (10.08, 11.34) um. Every signal pin
+keeps its edge, layer and place in the order. The west and east pins lie
+16.80 um lower than in release 1.0 and the north and south pins 50.88 um
+further west, so the pin tables and the chip's routing to the block must be
+taken from the new ``pins.csv``. The macros keep their orientation. The RE
+buffers lie 17.01 um lower, the covariance memory and the two north LLR banks
+34.02 um lower, the four LLR banks 50.88 um further west, and the weights
+memory stays where it was.
+
+The clock tree is new. ``clk_core`` now runs through 200 clock gates instead
+of five, and the tree reaches the registers about 0.21 ns earlier at slow for
+``clk_core`` and 0.11 ns earlier for ``clk_fab``. The chip's clock tree must
+therefore be balanced to the new insertion delay, and every port delay in the
+plain SDC files changes by the change of the arrival at its corner, while the
+budgets stay the same.
+
+The last VDD strap (x = 2,441.78 um) has no VSS strap east of it inside the
+narrower core, so VSS has one pin fewer than VDD. The VSS drop rose although
+the block draws less, and it is still far below the specification's 3%.
 
 Hand-off package
 ----------------
@@ -47,7 +101,8 @@ File                            Content and source
 ``signoff/``                    sign-off report (``report.json``), and its verdict with the main
                                 figures and each check's result (``verdict.txt``)
 ``checks/``                     the project's own checks of that layout: scan shift, four-state,
-                                TopMetal2, clock-tree slew, targets, floorplan and scan
+                                clock gate enables, TopMetal2, clock-tree slew, targets,
+                                floorplan and scan
 ``manifest.csv``                size and SHA-256 of every file in the folder
 ==============================  ==================================================================
 
@@ -62,9 +117,8 @@ stepping and corner it starts a fresh timing session with only the kit's
 files and the package's LEF, Liberty and func SDC, instantiates the block in a
 wrapper top with every port on a top port, applies the SDC at the top and
 checks every port path against the budgets below. Any warning fails it.
-runs/handoff_check.rst has its result: in the release run every port path
-met its budget at all three corners in both steppings, with at least
-+0.879 ns of setup slack at slow and +0.110 ns of hold slack at fast.
+runs/handoff_check.rst has its result on release 1.0's packages, and the
+release run of release 1.1 runs it on the new packages once they are written.
 
 ``make views`` and ``make views-b`` still write an early set of views from the
 flow's own extraction into ``build/views`` and ``build/stepping_b/views``. That
@@ -101,14 +155,14 @@ edge at the pin, so each port delay in the files includes the mean arrival
 that sign-off measured at that corner. An input's max delay is its budget plus
 the arrival, an output's is its budget less the arrival, and the min delays
 are the arrival and its negative. For example, the sample inputs get
-2.9 + 2.419 = 5.319 ns at slow in stepping A.
+2.9 + 2.209 = 5.109 ns at slow in stepping A.
 
 =============  ==============  ===========  ===========  ===========
 Clock          Stepping        Slow (ns)    Typical      Fast
 =============  ==============  ===========  ===========  ===========
-``clk_core``   A               2.419        1.531        1.030
-``clk_core``   B               2.424        1.534        1.032
-``clk_fab``    A and B         0.881        0.577        0.403
+``clk_core``   A               2.209        1.422        0.973
+``clk_core``   B               2.224        1.435        0.982
+``clk_fab``    A and B         0.767        0.492        0.335
 =============  ==============  ===========  ===========  ===========
 
 =========================================  ===========  ==========  ========================
@@ -132,9 +186,10 @@ Around the block
 
 The Liberty views carry the block's clock insertion delay in their arcs. The
 chip's clock tree should treat each clock pin as a sink with that delay
-(2.419 ns for ``clk_core`` at slow), so that the chip's registers next to the
-block see the edge together with the block's registers. The port budgets
-then hold for the chip's logic as the specification gives them.
+(2.209 ns for ``clk_core`` at slow in stepping A, 2.224 ns in stepping B), so
+that the chip's registers next to the block see the edge together with the
+block's registers. The port budgets then hold for the chip's logic as the
+specification gives them.
 
 Every input was timed as driven by an ``sg13g2_buf_4`` and each clock by an
 ``sg13g2_buf_8``, and every output with a 10 fF load. Each switching port has
@@ -168,12 +223,12 @@ Edge    Pins    Layer        Order, from the lower or left end
 ======  ======  ===========  ======================================================================
 west    126     Metal3       ``smp_data[95:48]``, ``scan_in[8:0]``, ``test_mode``, ``scan_en``,
                              ``rst_core_n``, ``clk_core``, ``smp_tag[14:0]``, ``smp_ready``,
-                             ``smp_valid``, ``smp_data[47:0]``, at 1.68 um pitch from y = 734.16
-                             to 944.16 um
-north   146     Metal2,      ``rst_fab_n`` at x = 1,986.24 um, ``clk_fab`` at 1,991.04 um, then
-                Metal4       ``fab_in_data[0:143]`` at 0.48 um pitch from 1,995.84 to 2,064.48 um
+                             ``smp_valid``, ``smp_data[47:0]``, at 1.68 um pitch from y = 717.36
+                             to 927.36 um
+north   146     Metal2,      ``rst_fab_n`` at x = 1,935.36 um, ``clk_fab`` at 1,940.16 um, then
+                Metal4       ``fab_in_data[0:143]`` at 0.48 um pitch from 1,944.96 to 2,013.60 um
 east    46      Metal3       ``scan_out[8:0]``, ``llr_data[31:0]``, ``llr_tag[2:0]``, ``llr_ready``,
-                             ``llr_valid``, at 1.68 um pitch from y = 801.36 to 876.96 um
+                             ``llr_valid``, at 1.68 um pitch from y = 784.56 to 860.16 um
 south   144     Metal2,      ``fab_out_data[0:143]``, each bit at the x of its ``fab_in_data`` bit
                 Metal4
 ======  ======  ===========  ======================================================================
@@ -181,17 +236,19 @@ south   144     Metal2,      ``fab_out_data[0:143]``, each bit at the x of its `
 The fabric bits alternate between Metal2 (even bits) and Metal4 (odd bits),
 and each ``fab_out_data`` bit leaves at the x of its ``fab_in_data`` bit. The
 chip's bus therefore meets the block in one straight line across it, through
-the block's fabric corridor (x = 1,980.4 to 2,080.4 um), which holds the two
+the block's fabric corridor (x = 1,929.5 to 2,029.5 um), which holds the two
 pipeline stages and no macro.
 
 Power
 -----
 
-VDD and VSS are TopMetal1 straps over the whole height of the core, 33 of
-each, 2.2 um wide. The VDD straps start at x = 22.58 um and repeat every
-75.6 um, and each VSS strap lies 37.8 um east of a VDD strap. These straps are
-the block's supply pins, and ``floorplan/supply_pins.csv`` lists them. The SRAM
-array supply VDDARRAY! is joined to VDD inside the block.
+VDD and VSS are TopMetal1 straps over the whole height of the core, 2.2 um
+wide, 33 for VDD and 32 for VSS. The VDD straps start at x = 22.58 um and
+repeat every 75.6 um up to x = 2,441.78 um. Each VSS strap lies 37.8 um east
+of a VDD strap, except beside the last VDD strap, where that place is outside
+the core. These straps are the block's supply pins, and
+``floorplan/supply_pins.csv`` lists them. The SRAM array supply VDDARRAY! is
+joined to VDD inside the block.
 
 TopMetal2 is left to the chip. The block draws nothing on it, and the chip
 connects to the TopMetal1 straps from its own TopMetal2 grid through TopVia2.
@@ -202,16 +259,16 @@ The chip's straps must keep the kit's TM2.bR spacing.
 =============================================  ==================  ==================
 Figure (typical corner, 1.20 V)                Stepping A          Stepping B
 =============================================  ==================  ==================
-power on the workload run                      83.2 mW             83.4 mW
-mean current on each rail                      about 69 mA         about 69 mA
-static IR drop, VDD                            0.11% (1.27 mV)     0.11% (1.27 mV)
-static IR drop, VSS                            0.13% (1.59 mV)     0.13% (1.59 mV)
+power on the workload run                      52.3 mW             52.5 mW
+mean current on each rail                      about 44 mA         about 44 mA
+static IR drop, VDD                            0.07% (0.80 mV)     0.07% (0.80 mV)
+static IR drop, VSS                            0.16% (1.91 mV)     0.16% (1.91 mV)
 =============================================  ==================  ==================
 
-The drop was computed with ideal supplies on the 33 TopMetal1 pins of each
-rail, and the current is the power over the supply voltage. The
-specification's 3% per rail is shared between the block and the chip's grid,
-because the drops add.
+The drop was computed with ideal supplies on the TopMetal1 pins of each rail
+(33 for VDD, 32 for VSS), and the current is the power over the supply
+voltage. The specification's 3% per rail is shared between the block and the
+chip's grid, because the drops add.
 
 Floorplan
 ---------
@@ -220,9 +277,9 @@ Floorplan
 orientation, all fixed. The eight RE-buffer macros stand in a column at
 x = 130.08 um, the covariance memory on the north edge and the weights memory
 on the south edge at x = 740.16 um, and the four LLR banks in the east
-corners. Every macro has a placement blockage that reaches 4 um beyond it on every
-side within the core (``floorplan/keepouts.csv``). There are no halos and no
-routing obstructions.
+corners at x = 2,039.52 um. Every macro has a placement blockage that reaches
+4 um beyond it on every side within the core (``floorplan/keepouts.csv``).
+There are no halos and no routing obstructions.
 ``floorplan/regions.csv`` lists the placement regions (solver, demapper and
 the two fabric bands) and the six channels between facing macros, which are
 fenced regions of about 62 um height holding the SRAM read registers.
@@ -234,36 +291,38 @@ Scan chains
 =======  ================  =================  ==========  ==========  ==========
 Chain    Input             Output             Clock       Flops, A    Flops, B
 =======  ================  =================  ==========  ==========  ==========
-0 to 7   ``scan_in[i]``    ``scan_out[i]``    clk_core    1,323 or    1,325 or
-                                                          1,324       1,326
+0 to 7   ``scan_in[i]``    ``scan_out[i]``    clk_core    1,334 or    1,336 or
+                                                          1,335       1,337
 8        ``scan_in[8]``    ``scan_out[8]``    clk_fab     288         288
 =======  ================  =================  ==========  ==========  ==========
 
-Chains 3 and 7 are the longer ones in both steppings, and no chain inverts.
+Chains 2, 5 and 7 are the longer ones in both steppings, and no chain inverts.
 ``scan_chains.csv`` gives each chain's length. While ``scan_en`` is high the
 SRAMs are deselected, and their BIST ports are tied off inside.
 
 Sign-off
 --------
 
-Both steppings ended ``SIGNOFF PASS`` under the release bars. The worst
-setup slack is +0.418 ns in stepping A (the solver loop) and +0.267 ns in
-stepping B (the diagonal load), both at slow in the func mode, the worst
-recovery +0.386 ns and +0.382 ns, and the worst hold slack +0.053 ns at fast
-in both. The project's own checks (scan shift and four-state simulations,
-TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and
-pin edges, floorplan and scan) passed on both layouts, and their results
-are in ``checks/``.
+Both steppings ended ``SIGNOFF PASS``. The worst setup slack is +0.476 ns
+in stepping A and +0.472 ns in stepping B, both in the solver loop at slow in
+the func mode, and stepping B's diagonal load has +0.857 ns. The worst
+recovery is +3.878 ns and +3.864 ns, because the core reset is now a planned
+buffer tree, and the worst hold slack is +0.056 ns and +0.057 ns at fast. The
+project's own checks (scan shift, four-state and clock gate enable
+simulations, TopMetal2 and TM2.bR, clock-tree slew at every corner and mode,
+outline and pin edges, floorplan and scan) passed on both layouts, and their
+results are in ``checks/``.
 
 Stepping B
 ----------
 
 Stepping B's netlist, GDS, DEF, SPEF and Liberty differ from stepping A's:
-276 cells were added by the ECO and none moved. Its LEF, pin order, supply
+269 cells were added by the ECO and none moved. Its LEF, pin order, supply
 pins, outline and macros are stepping A's, and ``make handoff`` stops if they
-are not. Its mean clock arrival differs by at most 3 ps, so its SDC files
-differ from stepping A's only in those numbers. Each core scan chain holds two
-more flops.
+are not. Its mean ``clk_core`` arrival is up to 15 ps later than stepping A's
+and its ``clk_fab`` arrival the same to the picosecond, so its SDC files
+differ from stepping A's only in the ``clk_core`` numbers. Each core scan
+chain holds two more flops.
 
 The register DIAG_LOAD at address 0x06 works only in stepping B. In stepping A
 a write to it is ignored and flagged as an error, and it reads as zero; in
