@@ -10,7 +10,7 @@ clock tree, so either one drops into the same place on the chip's floorplan.
 
 Figures on this page are those of release 1.1. They come from the sign-off
 run that recorded the figures of release 1.1's layout (commit f2b6af0) for both
-steppings (Runs, recorded sign-off figures), and those of release 1.0 from the
+steppings (run record "Recorded sign-off run of release 1.1"), and those of release 1.0 from the
 release run of release 1.0 (runs/release_1_0.rst).
 
 Changes against release 1.0
