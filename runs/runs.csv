@@ -36,3 +36,5 @@ tree-fences,6e36414+,signoff,0.616,0.00,,0.044,,,2251400,trial: unit fences open
 tree-kept,174391d,signoff,0.476,0.00,,0.056,,,2239332,fences open; clusters of 100 um driven by sg13g2_buf_4 at 0.12 ns; latency 2.233 ns skew 0.246 ns; 4197 clock buffers; 52.34 mW; clock-path slew 0.225 ns passes (runs/clock_tree_1_1.rst)
 gated-first,19f5139,signoff,-0.143,,,0.021,,,,first layout of the bank-gated RTL with 188 gates at 8 threads; sign-off slack fails by 0.143 ns on 15 endpoints (combiner lane select into the lanes); 63.33 mW on the workload
 gated-read,84d3327,signoff,0.585,0.00,,0.028,,,,read registers gated and the demapper's gate following its data (200 gates); sign-off slack electrical clocks power pass; 55.63 mW
+record-1.1a,f2b6af0,signoff,0.476,0.00,,0.056,,0,1373601,recorded run of release 1.1's stepping A in a clean clone at 10 threads: SIGNOFF PASS (29 passed); 52.34 mW; 62678 synthesized cells; die 4055584 um2; recovery +3.878 ns (runs/signoff_6.rst)
+record-1.1b,f2b6af0,signoff,0.472,0.00,,0.057,,0,1377023,recorded run of release 1.1's stepping B: SIGNOFF PASS (30 passed); 269 cells added, none moved; 52.49 mW; proved equal to the patched RTL (runs/signoff_6.rst)

@@ -74,7 +74,40 @@ Figures come from the release run of release 1.1 (runs/release_1_1.rst)
 unless the row names another run. Release 1.0's figures stand beside the
 ones that this release set out to change.
 
-@TARGETS@
+| Target (requirements section 6, release 1.1 goals) | Limit | Stepping A | Stepping B | Release 1.0 (A / B) |
+|---|---|---|---|---|
+| power, typical corner, workload run (release 1.1 goal) | <= 60 mW | 52.34 mW | 52.49 mW | 83.2 / 83.4 mW |
+| synthesized cells (release 1.1 goal, stepping A) | <= 68,000 | 62,678 (61,146 without buffers and ties) | 63,065 (61,511) | 74,233 / 74,468 |
+| outline, die area | 3:2 rectangle, <= 4,226,000 um2 | 2,466.45 x 1,644.30 um, 4,055,584 um2 | frozen | 2,517.48 x 1,678.32 um, 4,225,137 um2 |
+| recovery of the core reset, slow (release 1.1 item: about +2.666 ns) | >= 0 ns | +3.878 ns | +3.864 ns | +0.386 / +0.382 ns |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.476 ns (solver loop) | +0.472 ns (solver loop) | +0.418 / +0.267 ns |
+| hold, all modes and corners | >= 0 ns | +0.056 ns (fast corner) | +0.057 ns | +0.053 / +0.053 ns |
+| shift mode at 25 MHz, slow | >= 0 ns | +6.957 ns (recovery), +0.295 ns hold | +6.945 ns, +0.297 ns | +3.214 / +3.210 ns |
+| solver loop, final slack | >= 0 ns | +0.476 ns (``middle_im_q``, the worst setup path) | +0.472 ns | +0.418 / +0.419 ns |
+| port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`; new-user check) | met | met |
+| clock-path slew, every tree pin, every corner and mode | <= 0.25 ns (constraints) | 0.225 ns at slow (own check) | 0.229 ns at slow (own check) | 0.222 ns |
+| clock-pin slew at the typical corner | <= 150 ps | 49.9 ps | 56.9 ps | 58.9 / 59.0 ps |
+| clk_core insertion delay and skew, slow | none | 2.209 ns, 0.240 ns | 2.224 ns, 0.244 ns | 2.419 ns, 0.392 ns (A) |
+| accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 | 2,476 |
+| outputs against the reference model | cycle-identical | 12 of 12 runs, every cycle | 12 of 12 runs | 12 of 12 |
+| starting utilization | 52% | 52.0% at placement start (floorplan check) | 52.0% | 51.9% |
+| pin edges | samples west, LLRs east, fabric north to south | met, same bit order (floorplan check) | frozen | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | met | met |
+| static IR drop | <= 3% per rail | 0.066% VDD, 0.159% VSS | 0.066%, 0.159% | 0.11%, 0.13% |
+| DRC, LVS | clean | clean (main deck; extra rules by `make drc-extra`) | clean | clean |
+| ECO (requirements section 8) | <= 300 instances added or moved | | 269 added, none moved; macros, pins and clock tree unchanged (sign-off `frozen`) | 276 |
+| clock gates | none | 200 (5 unit, 195 bank) | 200 | 5 |
+
+The block is flat, so sign-off timing is already flat timing. The figures
+of the release run equal those of the recorded run (runs/signoff_6.rst)
+within the record check's 2%.
+
+The requirements estimated about 32,000 cells. The kit has no full adder or
+enable flip-flop, so the first synthesis counted 74,454 cells at LANES = 2,
+and the planned size became the measured count by unit (the specification's
+section on size). Release 1.1's bank gates took most hold multiplexers out,
+and the sign-off size check keeps its locked ceiling of 1.5 x 64,000 =
+96,000 synthesized cells.
 
 ## Using it
 
