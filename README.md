@@ -19,7 +19,7 @@ below names the runs and the commits that they built.
 | Release | Layout built from | Judged at | Verdicts | Record |
 |---|---|---|---|---|
 | 1.0 | e4e26ba | 755dcfa (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_0.rst |
-| 1.1 | @BUILD@ | @JUDGED@ (adds the recorded figures) | @VERDICTS@ | runs/release_1_1.rst |
+| 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | recorded run: SIGNOFF PASS for `narok_irc` and `narok_irc-b`; the release run with the release bars follows in its record | runs/signoff_6.rst, runs/release_1_1.rst |
 
 Each release builds from its own commit: a clean clone of the "layout built
 from" commit and `make all` give its layout, and the layout's inputs do not
@@ -38,9 +38,23 @@ frozen at commit 84d3327. The core reset now reaches its 10,300 registers
 through a planned buffer tree that later repairs leave alone, and the clock
 tree is built through the gates with the unit fences open.
 
-@RELEASE_RUN@
+A clean clone of commit f2b6af0 built both steppings (`make all
+THREADS=10`, 3 minutes), and `make signoff THREADS=10 SIGNOFF_ARGS=--record`
+judged them in 73 minutes (runs/signoff_6.rst):
 
-Against release 1.0 the block draws @POWER_A@ mW instead of 83.2 mW at the
+    SIGNOFF PASS narok_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every goal passed, the project's own checks passed on both layouts (scan
+shift through all nine chains, four-state simulation and clock gate enables
+after reset on the RTL and the final netlists, TopMetal2 and TM2.bR,
+clock-tree slew at every corner and mode, outline and pin edges, floorplan
+and scan), and the equivalence check proved stepping B's final netlist equal
+to the patched RTL. The clone was then brought to commit 3774310, which adds
+only the recorded figures, for the release run with `--release`, `make
+handoff` and `make handoff-check` (runs/release_1_1.rst).
+
+Against release 1.0 the block draws 52.3 mW instead of 83.2 mW at the
 typical corner on the workload run, synthesizes to 62,678 cells instead of
 74,233, and its die is 4% smaller (4,055,584 um2). Function and cycle timing
 at the ports are unchanged: the locked top-level testbench, its vectors and
@@ -57,7 +71,11 @@ What stays open:
 - Mutants 99, 101 and 109 of release 1.1's draw survive. They are argued
   unreachable from the block's inputs, with counts over the twelve
   testbench runs, but not proved; 98 is proved equal (runs/mutants.rst).
-- @DRC_EXTRA@
+- The kit's extra DRC rules (`make drc-extra`) were started on both
+  steppings' GDS of this layout beside the sign-off runs. Their longest
+  parts take about 4 h 30 min on one core each, and runs/drc_extra.rst says
+  how far they had come. The sign-off runs use the main deck, which is
+  clean.
 - Sign-off times the cells with the flow platform's copy of the kit's
   Liberty, while the flow and the hand-off views read the kit's own, which is
   slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
