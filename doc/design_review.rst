@@ -176,7 +176,9 @@ was reviewed in the same way before the RTL changed.
        field and its copy as hold-multiplexer registers.
      - Stepping B's equivalence proof against the patched RTL and its cases
        (a diagonal-load write, then a subframe that uses it); the ECO's
-       instance count and the frozen clock tree at sign-off.
+       instance count and the frozen clock tree at sign-off. The ECO counts
+       the free pins on the configuration unit's ungated leaves and stops
+       below 16: 41 on 18 leaves in the recorded run of release 1.1.
    * - R12
      - An enable decoded from a register without reset is unknown after
        reset, so its bank's gated clock and flops are unknown; the
