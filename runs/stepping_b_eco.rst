@@ -168,8 +168,16 @@ and ``die_area_um2`` passed. The fourth goal, the workload's accumulation
 cycles, fails only because that run left out the bench. The bench run of
 stepping B on its own passed its 16 items and measured 2,476 cycles.
 
-Open points. The new check on free leaf pins (``FLW-0969``) has not yet been
-seen to fail on a bad input. The antenna, IR-drop, DRC, LVS, crossing and
-gate-level checks were not run on this stepping. The lock check had no locked
-limits to compare in this checkout. The ECO leaves 18 of its 300
-instances unused.
+Open points of this trial. The antenna, IR-drop, DRC, LVS, crossing and
+gate-level checks were not run on this stepping here, and the lock check had
+no locked limits to compare in this checkout. All of them ran in the recorded
+run of release 1.1 (runs/signoff_6.rst), which passed stepping B whole. That
+run's ECO, on the clean clone's layout at 10 threads, added 269 cells and
+moved none, leaving 31 of the 300.
+
+The check on free leaf pins was seen to fail once: a scratch copy of the ECO
+script with the leaf limit set to 6 instead of the kit's 8, run on a trial
+layout of the same RTL, stopped with::
+
+  ECO: 19 ungated clk_core leaves of the configuration registers, 8 free pins
+  [ERROR FLW-0969] The configuration registers' leaves have 8 free pins for 16 new flops
