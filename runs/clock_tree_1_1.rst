@@ -108,32 +108,32 @@ check-clock-slew``). Power is sign-off's on the workload run at typical,
 summed by class with ``scripts/power_summary.py``. The first column's
 layout was built twice and gave the same tree to the last buffer.
 
-============================================  ==============  ===============  ===============
-Figure                                        before          fences open,     kept
-                                              (82a904a)       100 um           (174391d)
-============================================  ==============  ===============  ===============
-clk_core latency mean, slow                   2.895 ns        2.215 ns         2.233 ns
-clk_core latency lowest to highest, slow      2.713 to 3.071  2.101 to 2.337   2.099 to 2.345
-clk_core skew, slow                           0.358 ns        0.237 ns         0.246 ns
-clk_core latency mean, fast                   1.247 ns        0.969 ns         0.989 ns
-clk_core skew, fast                           0.171 ns        0.096 ns         0.153 ns
-clock buffers (both clocks)                   4,522           3,615            4,197
-clk_core buffer levels, at most               18              15               12
-clock-tree buffers, power                     14.01 mW        16.74 mW         12.48 mW
-clock class of the power report               14.36 mW        17.10 mW         12.84 mW
-total power, typical, workload                53.93 mW        56.63 mW         52.34 mW
-setup, worst (func, slow)                     +0.399 ns       +0.616 ns        +0.476 ns
-hold, worst (func, fast)                      +0.021 ns       +0.044 ns        +0.056 ns
-gating setup, slow / fast                     +1.538 / +4.850 +1.319 / +4.877  +1.615 / +4.883
-gating hold, slow / fast                      +1.004 / +0.363 +0.870 / +0.301  +1.008 / +0.281
-clock-path slew, worst pin at slow            0.272 ns, fails 0.171 ns         0.225 ns
-register clock-pin slew, typical              53.0 ps         46.7 ps          49.9 ps
-port register skew, slow                      0.126 ns        0.088 ns         0.099 ns
-configuration leaves, free pins               19, 46          18, 40           18, 41
-bank gates from their registers, mean / most  17.9 / 192 um   26.4 / 134 um    24.2 / 191 um
-hold buffers (CTS step and global route)      1,745           1,033            1,223
-setup at global route                         +0.572 ns       +0.595 ns        +0.521 ns
-============================================  ==============  ===============  ===============
+============================================  =================  =================  =================
+Figure                                        before             fences open,       kept
+                                              (82a904a)          100 um             (174391d)
+============================================  =================  =================  =================
+clk_core latency mean, slow                   2.895 ns           2.215 ns           2.233 ns
+clk_core latency lowest to highest, slow      2.713 to 3.071     2.101 to 2.337     2.099 to 2.345
+clk_core skew, slow                           0.358 ns           0.237 ns           0.246 ns
+clk_core latency mean, fast                   1.247 ns           0.969 ns           0.989 ns
+clk_core skew, fast                           0.171 ns           0.096 ns           0.153 ns
+clock buffers (both clocks)                   4,522              3,615              4,197
+clk_core buffer levels, at most               18                 15                 12
+clock-tree buffers, power                     14.01 mW           16.74 mW           12.48 mW
+clock class of the power report               14.36 mW           17.10 mW           12.84 mW
+total power, typical, workload                53.93 mW           56.63 mW           52.34 mW
+setup, worst (func, slow)                     +0.399 ns          +0.616 ns          +0.476 ns
+hold, worst (func, fast)                      +0.021 ns          +0.044 ns          +0.056 ns
+gating setup, slow / fast                     +1.538 / +4.850    +1.319 / +4.877    +1.615 / +4.883
+gating hold, slow / fast                      +1.004 / +0.363    +0.870 / +0.301    +1.008 / +0.281
+clock-path slew, worst pin at slow            0.272 ns, fails    0.171 ns           0.225 ns
+register clock-pin slew, typical              53.0 ps            46.7 ps            49.9 ps
+port register skew, slow                      0.126 ns           0.088 ns           0.099 ns
+configuration leaves, free pins               19, 46             18, 40             18, 41
+bank gates from their registers, mean / most  17.9 / 192 um      26.4 / 134 um      24.2 / 191 um
+hold buffers (CTS step and global route)      1,745              1,033              1,223
+setup at global route                         +0.572 ns          +0.595 ns          +0.521 ns
+============================================  =================  =================  =================
 
 Gating slack is at the ``GATE`` pins of the clock gates, with the
 constraints' derates. The worst gating setup before was the demapper's unit
@@ -176,14 +176,22 @@ Open
   and the gate count.
 - Gating hold at fast fell from +0.363 to +0.281 ns, and the fast corner's
   skew from 0.096 ns in the second column to 0.153 ns in the kept one.
-- The specification's clock-tree section still says that the leaves are
-  built for 0.1 ns.
 - With sign-off's extraction the reset tree's worst slew reads 0.349 ns at
   slow on the kept layout (0.423 ns before), where the flow's rules read
   0.091 ns. It is under the Liberty limits, and no check holds the reset to
   a tighter one.
-- Only four sign-off checks ran on these layouts: no DRC, LVS, equivalence,
-  antenna or IR check, no stepping B ECO and no hand-off views. The ECO looks
-  for ungated leaves with room, and the kept layout has 41 free pins on the
-  configuration unit's leaves, but the ECO itself and the fences' new
-  membership under it are untested.
+- Only four sign-off checks ran on these trial layouts.
+
+Release layout
+--------------
+
+The release layout (the clean clone of commit f2b6af0 at 10 threads,
+runs/signoff_6.rst) came out with the kept column's tree: the tree report on
+its DEF with the release run's extraction read the same figures at slow and
+fast (clk_core latency 2.233 ns mean at slow, 2.099 to 2.345 ns, skew
+0.246 ns; 4,197 clock buffers in at most 12 levels; gating setup +1.615 ns
+and hold +1.008 ns at slow, +4.883 and +0.281 ns at fast; 41 free pins on 18
+configuration leaves). The whole sign-off runs of that layout passed every
+check on both steppings, the ECO on it added 269 cells with the rebuilt
+fences, and the project's clock-slew check read 0.225 ns at worst
+(stepping A) and 0.229 ns (stepping B) against 0.25 ns.
