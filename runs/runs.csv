@@ -38,3 +38,5 @@ gated-first,19f5139,signoff,-0.143,,,0.021,,,,first layout of the bank-gated RTL
 gated-read,84d3327,signoff,0.585,0.00,,0.028,,,,read registers gated and the demapper's gate following its data (200 gates); sign-off slack electrical clocks power pass; 55.63 mW
 record-1.1a,f2b6af0,signoff,0.476,0.00,,0.056,,0,1373601,recorded run of release 1.1's stepping A in a clean clone at 10 threads: SIGNOFF PASS (29 passed); 52.34 mW; 62678 synthesized cells; die 4055584 um2; recovery +3.878 ns (runs/signoff_6.rst)
 record-1.1b,f2b6af0,signoff,0.472,0.00,,0.057,,0,1377023,recorded run of release 1.1's stepping B: SIGNOFF PASS (30 passed); 269 cells added, none moved; 52.49 mW; proved equal to the patched RTL (runs/signoff_6.rst)
+release-1.1a,3774310,signoff,0.476,0.00,,0.056,,0,1373601,release run of release 1.1's stepping A (layout of f2b6af0): SIGNOFF PASS under the release bars (30 passed); record check equal; own checks pass; hand-off and new-user check pass (runs/release_1_1.rst)
+release-1.1b,3774310,signoff,0.472,0.00,,0.057,,0,1377023,release run of release 1.1's stepping B: SIGNOFF PASS under the release bars (31 passed); 269 cells added, none moved; proved equal to the patched RTL (runs/release_1_1.rst)
