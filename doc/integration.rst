@@ -116,9 +116,12 @@ the kit's cell Liberty, as the layout flow does.
 stepping and corner it starts a fresh timing session with only the kit's
 files and the package's LEF, Liberty and func SDC, instantiates the block in a
 wrapper top with every port on a top port, applies the SDC at the top and
-checks every port path against the budgets below. Any warning fails it.
-runs/handoff_check.rst has its result on release 1.0's packages, and the
-release run of release 1.1 runs it on the new packages once they are written.
+checks every port path against the budgets below. Any warning fails it. In
+release 1.1's release run it passed all six sessions without a warning. The
+tightest port paths were ``llr_ready`` in setup (+1.047 ns at slow in
+stepping A, +1.052 ns in stepping B) and ``fab_in_data`` in hold (+0.103 ns
+at fast in both), against +0.881 ns and +0.110 ns in release 1.0 (run
+records of release 1.1's release run and of the hand-off check).
 
 ``make views`` and ``make views-b`` still write an early set of views from the
 flow's own extraction into ``build/views`` and ``build/stepping_b/views``. That
@@ -303,7 +306,8 @@ SRAMs are deselected, and their BIST ports are tied off inside.
 Sign-off
 --------
 
-Both steppings ended ``SIGNOFF PASS``. The worst setup slack is +0.476 ns
+Both steppings ended ``SIGNOFF PASS`` under the release bars, with every
+figure equal to the record. The worst setup slack is +0.476 ns
 in stepping A and +0.472 ns in stepping B, both in the solver loop at slow in
 the func mode, and stepping B's diagonal load has +0.857 ns. The worst
 recovery is +3.878 ns and +3.864 ns, because the core reset is now a planned

@@ -19,7 +19,7 @@ below names the runs and the commits that they built.
 | Release | Layout built from | Judged at | Verdicts | Record |
 |---|---|---|---|---|
 | 1.0 | e4e26ba | 755dcfa (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_0.rst |
-| 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | recorded run: SIGNOFF PASS for `narok_irc` and `narok_irc-b`; the release run with the release bars follows in its record | runs/signoff_6.rst, runs/release_1_1.rst |
+| 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_1.rst |
 
 Each release builds from its own commit: a clean clone of the "layout built
 from" commit and `make all` give its layout, and the layout's inputs do not
@@ -51,8 +51,16 @@ after reset on the RTL and the final netlists, TopMetal2 and TM2.bR,
 clock-tree slew at every corner and mode, outline and pin edges, floorplan
 and scan), and the equivalence check proved stepping B's final netlist equal
 to the patched RTL. The clone was then brought to commit 3774310, which adds
-only the recorded figures, for the release run with `--release`, `make
-handoff` and `make handoff-check` (runs/release_1_1.rst).
+only the recorded figures, and `make signoff THREADS=10
+SIGNOFF_ARGS=--release`, `make handoff` and `make handoff-check` ran there
+without rebuilding anything, all three exiting 0 (runs/release_1_1.rst):
+
+    SIGNOFF PASS narok_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-b: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check found every figure equal to the record, and the new-user
+check read both hand-off packages at every corner without a warning and
+with every port budget met.
 
 Against release 1.0 the block draws 52.3 mW instead of 83.2 mW at the
 typical corner on the workload run, synthesizes to 62,678 cells instead of
