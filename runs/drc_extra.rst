@@ -96,3 +96,17 @@ stays empty. Density was not checked in this run, as in the release run
 (``[decks] density`` is not set), and the kit's SRAMs are black boxes. The
 extra rules have not run on any later layout; a new layout needs
 ``make drc-extra`` again, for about four and a half hours.
+
+Release 1.1
+-----------
+
+``make drc-extra THREADS=2`` started on release 1.1's GDS of both steppings
+(the clean clone of commit f2b6af0, the same files that the recorded and
+release runs signed off) at 02:42, beside those runs. The main deck's parts
+that the check runs again finished by 03:22 with no marker on either
+stepping (wells, front and back, as in the whole runs). The extra rules, one
+process a stepping, had run for about two and a half hours when this record
+was written, with no result yet. They are stopped with the machine's other
+runs when the work on this release ends, so the extra rules are unchecked on
+release 1.1's layout and must run again, for about 4 h 30 min with three
+threads a stepping as on release 1.0's GDS.

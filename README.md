@@ -79,11 +79,11 @@ What stays open:
 - Mutants 99, 101 and 109 of release 1.1's draw survive. They are argued
   unreachable from the block's inputs, with counts over the twelve
   testbench runs, but not proved; 98 is proved equal (runs/mutants.rst).
-- The kit's extra DRC rules (`make drc-extra`) were started on both
-  steppings' GDS of this layout beside the sign-off runs. Their longest
-  parts take about 4 h 30 min on one core each, and runs/drc_extra.rst says
-  how far they had come. The sign-off runs use the main deck, which is
-  clean.
+- The kit's extra DRC rules (`make drc-extra`) are unchecked on release
+  1.1's layout. They were started on both steppings' GDS beside the sign-off
+  runs, but take about 4 h 30 min and had not finished when this release was
+  written (runs/drc_extra.rst). The sign-off runs use the main deck, which is
+  clean, and the extra rules were clean on release 1.0's layout.
 - Sign-off times the cells with the flow platform's copy of the kit's
   Liberty, while the flow and the hand-off views read the kit's own, which is
   slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
