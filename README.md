@@ -68,6 +68,18 @@ typical corner on the workload run, synthesizes to 62,678 cells instead of
 at the ports are unchanged: the locked top-level testbench, its vectors and
 the scan and four-state benches pass as in release 1.0.
 
+The records behind these figures: power by class and by unit before and
+after, with each step from the first gated layout's 63.3 mW (runs/power_1_1.rst);
+the gate enable check and each gate's loads on the workload run
+(runs/gate_enables.rst); the solver loop's slack before and after the
+register file's gates (its worse stage from +0.284 to +0.593 ns at global
+placement, and a final slack of +0.476 ns against release 1.0's +0.418 ns,
+runs/solver_loop.rst); the reset tree (runs/reset_tree.rst); the
+clock tree's insertion delay, skew, buffers and clock power before and after,
+and the gate enables' setup and hold at slow and fast (runs/clock_tree_1_1.rst);
+stepping B's ECO on the new layout (runs/stepping_b_eco.rst); and the new
+mutant draw (runs/mutants.rst).
+
 What stays open:
 
 - Sign-off's rtl check leaves 1,059 of 36,353 compare points on stepping A
