@@ -270,3 +270,8 @@ The clock tree, routing and the derate on real wires were not applied to
 these figures. Eight write-data copies of four entries each would halve the
 fan-out at the end of stage 2, at the cost of four more copies of the
 saturation logic, and were not tried.
+
+On release 1.1's signed-off layout (the release run of the layout of commit
+f2b6af0) the loop is still the worst setup path, with a final slack of
++0.476 ns at slow in stepping A (``middle_im_q[81]`` from ``select_a``) and
++0.472 ns in stepping B, against +0.418 and +0.419 ns in release 1.0.
