@@ -1067,7 +1067,10 @@ Most of the loss is the added logic's depth (about 1.7 ns without any wire)
 and the wire to the new flops on the configuration registers' ungated
 leaves, about 500 um east (about 1.6 ns). A later ECO on this stage gains
 most from short nets to its flops and a repair that may size its gates, not
-from more free sites.
+from more free sites. On release 1.1's layout (commit f2b6af0) the ECO
+found 41 free pins on 18 configuration leaves, added 269 cells, and the load
+stage keeps +0.857 ns with the adder against +2.614 ns in stepping A (the
+recorded run of release 1.1).
 
 Delivery
 ~~~~~~~~
