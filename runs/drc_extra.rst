@@ -90,23 +90,73 @@ result above is sign-off's own run.
 What was not checked
 --------------------
 
-Every part of the kit's extra rules has now run to its end on both
-steppings' GDS of the release layout, with no marker, so ``signoff/pending``
-stays empty. Density was not checked in this run, as in the release run
-(``[decks] density`` is not set), and the kit's SRAMs are black boxes. The
-extra rules have not run on any later layout; a new layout needs
-``make drc-extra`` again, for about four and a half hours.
+Every part of the kit's extra rules has run to its end on both steppings'
+GDS of release 1.0's release layout and of release 1.1's (below), with no
+marker, so ``signoff/pending`` stays empty. Density was not checked in
+these runs, as in the release runs (``[decks] density`` is not set), and the
+kit's SRAMs are black boxes. A new layout needs ``make drc-extra`` again,
+for about four hours.
 
 Release 1.1
 -----------
 
-``make drc-extra THREADS=2`` started on release 1.1's GDS of both steppings
-(the clean clone of commit f2b6af0, the same files that the recorded and
-release runs signed off) at 02:42, beside those runs. The main deck's parts
-that the check runs again finished by 03:22 with no marker on either
-stepping (wells, front and back, as in the whole runs). The extra rules, one
-process a stepping, had run for about two and a half hours when this record
-was written, with no result yet. They are stopped with the machine's other
-runs when the work on this release ends, so the extra rules are unchecked on
-release 1.1's layout and must run again, for about 4 h 30 min with three
-threads a stepping as on release 1.0's GDS.
+Both runs below are on release 1.1's GDS of both steppings, in the clean
+clone of commit f2b6af0 brought to 3774310: the same files that the recorded
+and release runs signed off and that the hand-off packages hold (equal
+MD5 sums, 1fa9f289... for stepping A and 5d32f375... for stepping B).
+
+The first run, ``make drc-extra THREADS=2``, started at 02:42 beside the
+recorded and release runs. In that run sign-off ran the extra rules as one
+process a stepping, the whole maximal deck on one core. The main deck's
+parts that the check runs again (wells, front and back) finished by 03:22
+with no marker on either stepping; the extra rules had not finished when the
+machine's runs were stopped, after about three hours, and gave no result.
+
+The second run, ``make drc-extra THREADS=6`` at commit 3774310, ran from
+05:45 to 09:31 (226 minutes) with nothing else on the machine. With six
+threads sign-off split the extra rules into the same six parts as on release
+1.0's GDS and ran up to four of them at once a stepping, each on one core.
+It ended with sign-off's ``drc`` check passing on both steppings, all rules
+of the main deck and of the extra rules included:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 13515 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../drc_extra/narok_irc/drc
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+   SIGNOFF PARTIAL narok_irc (not signed off): 1 passed; not run: ...
+
+   PASS  drc          3 of 3 items passed, 13575 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../drc_extra/narok_irc-b/drc
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+   SIGNOFF PARTIAL narok_irc-b (not signed off): 1 passed; not run: ...
+
+``SIGNOFF PARTIAL`` is what ``--only`` gives; the verdicts of both steppings
+are the release run's (runs/release_1_1.rst). Each part's time, from its
+command file to the end of its log, and the kit's count of markers in the
+log ("Number of DRC errors for maximum rule set"):
+
+=========================================  ======================  ======================
+Part (rules)                               Stepping A              Stepping B
+=========================================  ======================  ======================
+0 (front end, 194 rules)                   0 markers, 9,298 s      0 markers, 9,231 s
+1 (LU.a)                                   0 markers, 1,272 s      0 markers, 1,287 s
+2 (LU.d)                                   0 markers, 1,476 s      0 markers, 1,465 s
+3 (LU.d1)                                  0 markers, 1,460 s      0 markers, 1,457 s
+4 (LU.c, LU.c1)                            0 markers, 12,964 s     0 markers, 13,039 s
+5 (metal and via extras, fill)             0 markers, 878 s        0 markers, 879 s
+main deck, run again beside them           no marker               no marker
+=========================================  ======================  ======================
+
+Every report of the second run (``drc_extra/NAME/drc/*.lyrdb``, the main
+deck's three and the six parts') holds no item. Part 4 took 3 h 36 min, 56
+minutes less than on release 1.0's GDS, whose die was 4% larger and whose
+run shared the machine with other runs.

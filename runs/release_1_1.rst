@@ -79,6 +79,7 @@ What was not run
 ----------------
 
 The kit's extra DRC rules are not part of a release run of this size. They
-were started on the same GDS by ``make drc-extra`` (runs/drc_extra.rst).
+were started on the same GDS by ``make drc-extra`` and, in a second run after
+this one, passed on both steppings with no marker (runs/drc_extra.rst).
 Capture mode (``test_mode`` high, ``scan_en`` low) has no SDC and was not
 timed, and the new-user check reads the func mode only.

@@ -77,6 +77,7 @@ pipelines (runs/rtl_check_points.rst).
 What did not run
 ----------------
 
-The kit's extra DRC rules are not part of the whole run; they ran beside it
-by ``make drc-extra`` (runs/drc_extra.rst). Capture mode has no SDC and was
+The kit's extra DRC rules are not part of the whole run; ``make drc-extra``
+was started beside it and, in a later run on the same GDS, passed on both
+steppings (runs/drc_extra.rst). Capture mode has no SDC and was
 not timed. Density was not checked, as in every run of this block.

@@ -77,8 +77,9 @@ placement, and a final slack of +0.476 ns against release 1.0's +0.418 ns,
 runs/solver_loop.rst); the reset tree (runs/reset_tree.rst); the
 clock tree's insertion delay, skew, buffers and clock power before and after,
 and the gate enables' setup and hold at slow and fast (runs/clock_tree_1_1.rst);
-stepping B's ECO on the new layout (runs/stepping_b_eco.rst); and the new
-mutant draw (runs/mutants.rst).
+stepping B's ECO on the new layout (runs/stepping_b_eco.rst); the new
+mutant draw (runs/mutants.rst); and the kit's extra DRC rules on both
+steppings' released GDS, run to their end with no marker (runs/drc_extra.rst).
 
 What stays open:
 
@@ -91,11 +92,6 @@ What stays open:
 - Mutants 99, 101 and 109 of release 1.1's draw survive. They are argued
   unreachable from the block's inputs, with counts over the twelve
   testbench runs, but not proved; 98 is proved equal (runs/mutants.rst).
-- The kit's extra DRC rules (`make drc-extra`) are unchecked on release
-  1.1's layout. They were started on both steppings' GDS beside the sign-off
-  runs, but take about 4 h 30 min and had not finished when this release was
-  written (runs/drc_extra.rst). The sign-off runs use the main deck, which is
-  clean, and the extra rules were clean on release 1.0's layout.
 - Sign-off times the cells with the flow platform's copy of the kit's
   Liberty, while the flow and the hand-off views read the kit's own, which is
   slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
@@ -132,7 +128,7 @@ ones that this release set out to change.
 | pin edges | samples west, LLRs east, fabric north to south | met, same bit order (floorplan check) | frozen | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | met | met |
 | static IR drop | <= 3% per rail | 0.066% VDD, 0.159% VSS | 0.066%, 0.159% | 0.11%, 0.13% |
-| DRC, LVS | clean | clean (main deck; extra rules by `make drc-extra`) | clean | clean |
+| DRC, LVS | clean | clean (main deck); extra rules clean by `make drc-extra` on the same GDS (runs/drc_extra.rst) | clean; extra rules clean | clean |
 | ECO (requirements section 8) | <= 300 instances added or moved | | 269 added, none moved; macros, pins and clock tree unchanged (sign-off `frozen`) | 276 |
 | clock gates | none | 200 (5 unit, 195 bank) | 200 | 5 |
 
@@ -167,7 +163,7 @@ placement and routing, simulation and equivalence use the tools that
 | `make checks`, `make checks-b` | the project's own checks on a final layout (part of `make signoff`): scan shift through every chain, four-state simulation, clock gate enables after reset, TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and pin edges |
 | `make gate-loads`, `make power-summary` | each clock gate's enable-1 cycles on the workload run; sign-off's power by cell class and by unit for both steppings |
 | `make unit-equivalence` | the multiplier units synthesized alone and proved equal to their RTL, for the points that sign-off's rtl check leaves to random cycles |
-| `make drc-extra` | sign-off's DRC with the kit's extra rules on both steppings' final GDS (outside the whole run; rebuilds nothing) |
+| `make drc-extra` | sign-off's DRC with the kit's extra rules on both steppings' final GDS (outside the whole run; rebuilds nothing; about 4 hours at `THREADS=6`, runs/drc_extra.rst) |
 | `make mutant-equivalence` | the equivalence check of the surviving mutants against the original RTL (outside CI, about 45 minutes) |
 
 `build/` holds every result. The per-cycle stimulus and expected traces in
