@@ -21,6 +21,11 @@ synthesize = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_
 synthesize_delta = DELTA_TOP=$(2) DELTA_DIR=$(1) DELTA_RTL=$(3) DELTA_SDC=$(4) SYNTH_THREADS=$(THREADS) \
   gatesyn tools/synth_delta.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# $(call synthesize_spare_delta,FOLDER,TOP,RTL,SDC,CELLS) writes FOLDER/TOP.v, a metal-only change's logic
+# from the given kinds of spare cell alone.
+synthesize_spare_delta = DELTA_TOP=$(2) DELTA_DIR=$(1) DELTA_RTL=$(3) DELTA_SDC=$(4) DELTA_CELLS="$(5)" \
+  SYNTH_THREADS=$(THREADS) gatesyn tools/synth_spare_delta.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
 # $(call synth_summary,LOG) prints gatesyn's summary line (cells, registers, area, estimated slack) from a log.
 synth_summary = grep -h "FLOW-040" $(1)
 
@@ -55,6 +60,28 @@ write_views = VIEW_ODB=$(abspath $(1)) VIEW_SPEF=$(abspath $(2)) VIEW_CORNER=$(3
 # $(call prove,FOLDER,NETLIST,STAGES[,FILES]) exits 0 only on a proof, against FILES if given.
 prove = EQ_THREADS=$(THREADS) EQ_DESIGN=$(DESIGN) EQ_LIBS="$(SLOW_LIBS)" RTL_FILES="$(or $(4),$(RTL_FILES))" \
   tools/eqcheck.sh $(1) $(2) $(3)
+
+# $(call check_spares,LIST,ODB,HELD) compares a layout's spare cells with the list taken at their
+# insertion; HELD is 1 once the spare flip-flops are held too.
+check_spares = SPARE_LIST=$(1) SPARE_LAYOUT=$(2) SPARE_FLOPS_HELD=$(3) \
+  $(layout_script) scripts/check_spares.tcl
+
+# $(call move_spare,ODB,COPY) writes a copy of a layout with one spare moved.
+move_spare = SPARE_LAYOUT=$(abspath $(1)) SPARE_MOVED=$(abspath $(2)) $(layout_script) scripts/move_spare.tcl
+
+# $(call metal_eco,START,FOLDER,ODB) builds the symmetric-range change from spare cells into the routed
+# database START, routes the changed nets alone with every other net held, and writes ODB; the edited
+# and routed DEF, the changed nets, the mapping table and the logs stay in FOLDER.
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(name).lef)
+metal_eco = ECO_START=$(abspath $(1)) ECO_DELTA=$(abspath $(SYMMETRIC_DELTA)) ECO_DEF=$(abspath $(2))/edited.def \
+  ECO_NETS=$(abspath $(2))/changed_nets.txt ECO_MAPPING=$(abspath $(2))/mapping.tsv \
+  $(layout_script) flow/eco/symmetric_range.tcl > $(2)/edit.log 2>&1 || { tail -20 $(2)/edit.log; exit 1; }; \
+  grep -h "^ECO:" $(2)/edit.log; \
+  ECO_DEF=$(abspath $(2))/edited.def ECO_CHANGED_NETS=$(abspath $(2))/changed_nets.txt ECO_OUT_DEF=$(abspath $(2))/routed.def \
+  ECO_OUT_ODB=$(abspath $(3)) ECO_THREADS=$(THREADS) ECO_LEFS="$(ECO_LEFS)" \
+  $(layout_script) tools/eco_route.tcl > $(2)/route.log 2>&1 || { grep -h "FAIL\|ERROR" $(2)/route.log; tail -20 $(2)/route.log; exit 1; }; \
+  grep -h "^ECO" $(2)/route.log
 
 # Layout ECO: $(call layout_eco,SCRIPT,LOG) runs an ECO script on a routed database.
 layout_eco = $(layout_script) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
