@@ -1005,6 +1005,88 @@ ends on the first stage of the reset synchronizer. ``scan_en`` gets its own
 buffer tree, and drives the clock gates' test enables and the SRAMs'
 deselect.
 
+Spare cells
+~~~~~~~~~~~
+
+Stepping A's base layers carry spare cells, so that a later change of the
+function can be made in the metal layers alone (steppings A1 and B1 are the
+first such change). ``flow/spares.tcl`` places them right after global
+placement as groups of fixed cells, on a grid over the standard-cell area and
+in three clusters beside the stages that late changes are likeliest to
+touch. The scan chains are then stitched again by location with the spare
+flip-flops in them, and the legalizer moves the placed logic around the
+spares.
+
+A grid group holds the cells that small changes are made from. The cells
+come from the kit's standard-cell Liberty at their smallest drive:
+
+========================================  =====  ==================================================
+Cell                                      Count  Used for
+========================================  =====  ==================================================
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``     2, 2   the basic gates of any small change, two of each
+                                                 so that an AND-OR or a two-bit decode fits one group
+``sg13g2_inv_1``                          2      polarity of an input or an output
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``    1, 1   an enable, or a set or clear term, merged into a
+                                                 signal in one cell
+``sg13g2_xor2_1``                         1      a compare or a parity bit
+``sg13g2_mux2_1``                         1      a select between two sources
+``sg13g2_buf_4``                          1      a long new net, or a slow edge repaired, since no
+                                                 cell can be added
+``sg13g2_sdfrbpq_1``                      1      a new state bit, already clocked, reset and on a
+                                                 scan chain
+``sg13g2_antennanp``                      2      antenna repair of a new net, since an added diode
+                                                 would be an added cell
+========================================  =====  ==================================================
+
+A cluster group holds a grid group's cells and one each of
+``sg13g2_nand3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor3_1``,
+``sg13g2_nor4_1``, ``sg13g2_and3_1`` and ``sg13g2_and4_1``, for wide
+compares and decodes in one cell (a byte detector takes about eight
+two-input cells), an ``sg13g2_dlygate4sd3_1`` for hold repair on a rerouted
+path, and two more diodes.
+
+Every input of a spare (but a flip-flop's clock, reset and scan pins) is
+tied low through an ``sg13g2_tielo`` of its own group, at most eight inputs
+on a tie cell, which is the library's fanout limit. A grid group has 23 such
+inputs and three tie cells, a cluster group 45 and six, so that a change can
+lift any one input. Outputs are left open. A grid group has 17 cells in
+three rows of at most 24 um, and a cluster group 29 in four.
+
+=============  ======  ========================================================================
+Group          Count   Placement
+=============  ======  ========================================================================
+grid           80      a 200 um grid over the core, centred on it (12 x 8 points), each group
+                       in the nearest free rows within 100 um of its point. The 16 points on
+                       the RE column's macros and channels and in the fabric bands get none
+``out``        8       a ring of 30 um round the centre of the output stage's registers
+                       (``llr_data``, ``llr_tag``, ``llr_valid``), at most 60 um from one
+``cfg``        4       round the configuration registers and the packet parser, at most 80 um
+``dem``        4       round the demapper's accumulation registers, at most 80 um
+=============  ======  ========================================================================
+
+That is 96 groups and 1,824 cells with 21,192 um2 of area, 0.5% of the
+core. Groups keep out of macro keep-outs, channels and the fabric bands. A
+spare flip-flop is built like the others: its clock pin joins ``clk_core``
+before the tree, so that the tree builder gives it a leaf, its reset joins
+the core reset tree, its scan enable joins the nearest leaf of the
+``scan_en`` tree that has room, and it is stitched into a chain with D tied
+low. After the tree a spare flip-flop that has landed on one of the
+configuration registers' ungated leaves moves to the nearest other ungated
+leaf with room, because those leaves keep their free pins for stepping B.
+A later change lifts D and connects Q, and full scan still holds.
+
+Spares are protected by name. Logic spares, diodes, their tie cells and tie
+nets are set dont_touch when they are placed, and the spare flip-flops when
+the tree is built, because a dont_touch flip-flop stops the tree builder.
+``flow/spares.tcl`` writes the list of every spare's name, cell, place and
+orientation, and ``make spares-check`` compares each later stage's database,
+stepping B's and the metal-only changes' with it (``scripts/check_spares.tcl``).
+``make spares-fault`` moves one spare in a copy of the placed layout and
+requires that check to fail. Stepping B's ECO may not take or move a spare.
+The spares are counted apart from the synthesized cells, whose goal they do
+not touch, and their leakage and clock power are in the power figure (see
+the integration notes for the amounts).
+
 RTL freeze
 ----------
 

@@ -47,10 +47,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
 
-# Clock gates to the middle of their registers before the legalizer
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
+# Spare groups, the chains again with the spare flip-flops, and clock gates to the middle of their
+# registers, before the legalizer
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # Core reset tree, built on the global placement and kept from every repair after it
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl

@@ -51,3 +51,24 @@ set plan(bank_gate_sinks) 64
 # Core reset tree: loads per buffer, and buffers from the leaves up (the last also for higher levels)
 set plan(reset_fanout) 8
 set plan(reset_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Spare cells: a grid of groups over the standard-cell area and clusters beside the stages that
+# late changes are likeliest to touch. Each cluster entry gives its name, group count, register
+# patterns, patterns left out of them, and the largest distance in um from those registers.
+set plan(spare_pitch) 200.0
+set plan(spare_grid_cells) {
+  sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_antennanp 2
+}
+set plan(spare_cluster_cells) {
+  sg13g2_nand3_1 1 sg13g2_nand4_1 1 sg13g2_nor3_1 1 sg13g2_nor4_1 1 sg13g2_and3_1 1 sg13g2_and4_1 1
+  sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2
+}
+set plan(spare_clusters) {
+  out 8 {u_demap.u_skid.llr_*} {} 60.0
+  cfg 4 {u_config.* u_ingest.u_parser.*} {} 80.0
+  dem 4 {u_demap.*} {u_demap.u_skid.*} 80.0
+}
+set plan(spare_tie) sg13g2_tielo
+set plan(spare_tie_fanout) 8
+set plan(spare_row_width) 24.0

@@ -6,18 +6,6 @@ source [file join [file dirname [info script]] units.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# The flow places nothing before the pins when they are fixed already, so the chains get a first
-# placement of their own
-set pins_fixed 1
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
-    set pins_fixed 0
-  }
-}
-if {$pins_fixed} {
-  global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -60,19 +48,25 @@ proc output_net {inst} {
   return $net
 }
 
-# The scan output port is driven through buffers from a tie cell; the chain takes the tie's place
+# The scan output port is driven through buffers from a tie cell, or from the chain of an earlier
+# stitch; the chain takes that driver's place. The walk back from the port follows only buffers that
+# serve the port alone, because a chain's last flop may also feed logic through a shared buffer, and
+# that logic must keep its driver.
 proc drive_port {block name net} {
   set bterm [$block findBTerm $name]
   set port [$bterm getNet]
   set load ""
   while {$port ne "NULL"} {
     set driver ""
+    set readers [llength [$port getBTerms]]
     foreach iterm [$port getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr readers
       }
     }
-    if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
+    if {$readers != 1 || $driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
       break
     }
     set load [$driver findITerm A]

@@ -376,6 +376,143 @@ set wanted [llength [lmap inst $cells {expr {[$inst findITerm SCE] ne "NULL" ? $
 check [expr {$enables == $wanted && $widest <= 8}] \
   "scan_en reaches $enables of $wanted scan and clock gate enables, at most $widest on a net"
 
+# Spare groups: the plan's cells, tied low in the group at most plan(spare_tie_fanout) inputs a tie
+# cell, clusters near their registers, grid groups near their grid points
+set spare_groups [dict create]
+foreach inst $cells {
+  if {[regexp {^spare_([a-z]+)(\d+)_} [$inst getName] - kind number]} {
+    dict lappend spare_groups $kind$number $inst
+  }
+}
+proc plan_counts {contents} {
+  set counts [dict create]
+  foreach {master count} $contents {
+    dict incr counts $master $count
+  }
+  return $counts
+}
+set grid_counts [plan_counts $plan(spare_grid_cells)]
+set cluster_counts [plan_counts [concat $plan(spare_grid_cells) $plan(spare_cluster_cells)]]
+set cluster_reach [dict create]
+foreach {cluster count patterns excluded reach} $plan(spare_clusters) {
+  dict set cluster_reach $cluster [list $count $patterns $excluded $reach]
+}
+
+proc centre_um {inst} {
+  lassign [box $inst] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+set bad_groups {}
+set grid_groups 0
+set cluster_groups [dict create]
+set spare_cells 0
+set spare_flops 0
+dict for {group members} $spare_groups {
+  incr spare_cells [llength $members]
+  set counts [dict create]
+  set x 0.0
+  set y 0.0
+  foreach inst $members {
+    dict incr counts [[$inst getMaster] getName]
+    lassign [centre_um $inst] cell_x cell_y
+    set x [expr {$x + $cell_x / [llength $members]}]
+    set y [expr {$y + $cell_y / [llength $members]}]
+  }
+  set counts [dict remove $counts $plan(spare_tie)]
+  set kind [regsub {\d+$} $group ""]
+  set wanted [expr {$kind eq "g" ? $grid_counts : $cluster_counts}]
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $wanted]} {
+    lappend bad_groups "$group holds $counts"
+  }
+
+  # Every input but a flip-flop's clock, reset and scan pins on a tie cell of the group, within its fanout
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE} || [string match *antenna* $master]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $plan(spare_tie)
+          || [lsearch -exact $members [$driver getInst]] < 0} {
+        lappend bad_groups "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its group"
+      }
+    }
+    if {$master eq $plan(spare_tie)} {
+      set loads [expr {[llength [[[$inst findITerm L_LO] getNet] getITerms]] - 1}]
+      if {$loads > $plan(spare_tie_fanout)} {
+        lappend bad_groups "[$inst getName] drives $loads inputs"
+      }
+    }
+    if {[$inst findITerm SCE] ne "NULL"} {
+      incr spare_flops
+      if {[clock_source [[$inst findITerm CLK] getNet]] ne "clk_core" || [[$inst findITerm RESET_B] getNet] eq "NULL"} {
+        lappend bad_groups "[$inst getName] is not on clk_core and the core reset"
+      }
+    }
+  }
+
+  if {$kind eq "g"} {
+    incr grid_groups
+    regexp {^g(\d\d)(\d\d)$} $group - row column
+    scan $row %d row
+    scan $column %d column
+    set columns [expr {int(($core_x1 - $core_x0) / $plan(spare_pitch))}]
+    set rows [expr {int(($core_y1 - $core_y0) / $plan(spare_pitch))}]
+    set grid_x [expr {$core_x0 + ($core_x1 - $core_x0 - ($columns - 1) * $plan(spare_pitch)) / 2 + $column * $plan(spare_pitch)}]
+    set grid_y [expr {$core_y0 + ($core_y1 - $core_y0 - ($rows - 1) * $plan(spare_pitch)) / 2 + $row * $plan(spare_pitch)}]
+    if {abs($x - $grid_x) + abs($y - $grid_y) > $plan(spare_pitch)} {
+      lappend bad_groups [format "%s at (%.0f, %.0f) um, far from its grid point (%.0f, %.0f)" $group $x $y $grid_x $grid_y]
+    }
+  } else {
+    dict lappend cluster_groups $kind [list $group $x $y]
+  }
+}
+check [expr {[llength $bad_groups] == 0 && $grid_groups > 0}] \
+  "spare groups: $grid_groups on the grid, [dict size $spare_groups] in all, $spare_cells cells, each with the plan's cells and tied within its fanout [lrange $bad_groups 0 3]"
+
+dict for {cluster entry} $cluster_reach {
+  lassign $entry count patterns excluded reach
+  set registers {}
+  foreach inst $cells {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted 1
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set wanted 0
+      }
+    }
+    if {$wanted} {
+      lappend registers [centre_um $inst]
+    }
+  }
+  set groups [expr {[dict exists $cluster_groups $cluster] ? [dict get $cluster_groups $cluster] : {}}]
+  set farthest 0.0
+  foreach group $groups {
+    lassign $group name x y
+    set nearest ""
+    foreach point $registers {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set farthest [expr {max($farthest, $nearest eq "" ? 1e9 : $nearest)}]
+  }
+  check [expr {[llength $groups] == $count && $farthest <= $reach}] \
+    [format "spare cluster %s: %d of %d groups, the farthest %.0f um from its registers (at most %.0f)" $cluster [llength $groups] $count $farthest $reach]
+}
+
 # Fabric stage bands at most 70% full, and the solver region against its cells
 proc rows_in {block x0 y0 x1 y1} {
   set area 0.0
@@ -408,6 +545,9 @@ foreach group [$block getGroups] {
       # clock buffers that the tree hook adds to the region after that are counted apart.
       set tree {}
       foreach inst $members {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
           lappend tree $inst

@@ -40,6 +40,30 @@ foreach {prefix group colour label} $units {
   puts "$prefix: $count cells"
 }
 
+# Spare groups at the mean place of their cells
+# The highlight groups are all taken by units, so each group gets a glyph instead, a diamond on
+# the grid and a ring in the clusters beside the output stage, configuration unit and demapper.
+array set spare_place {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_((g|out|cfg|dem)[0-9]+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [expr {[info exists spare_place($group)] ? $spare_place($group) : {0 0 0}}] x y count
+  set spare_place($group) [list [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}] \
+    [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}] [expr {$count + 1}]]
+}
+set spare_mark [dict create grid \u25c6 cluster \u25c9]
+set spare_groups [dict create grid 0 cluster 0]
+foreach group [array names spare_place] {
+  lassign $spare_place($group) x y count
+  set kind [expr {[string match g* $group] ? "grid" : "cluster"}]
+  gui::add_label [expr {$x / $count / $micron}] [expr {$y / $count / $micron}] [dict get $spare_mark $kind] \
+    center "#ffffff" 11
+  dict incr spare_groups $kind
+}
+puts "spare groups: [dict get $spare_groups grid] on the grid, [dict get $spare_groups cluster] in clusters"
+
 # Legend east of the die
 set die [$block getDieArea]
 set die_x [expr {[$die xMax] / $micron}]
@@ -48,9 +72,14 @@ set step [expr {$die_y / 13.5}]
 set y [expr {$die_y - $step}]
 set legend [concat [lmap {prefix group colour label} $units {list $colour $label}] \
   [list {#a0a0a4 "buffers, clock tree"} {#c0c0c0 "SRAMs (outlined)"} {#000000 "black: fill, free rows"}]]
+foreach kind {grid cluster} {
+  if {[dict get $spare_groups $kind] > 0} {
+    lappend legend [list #ffffff "spare group, $kind" [dict get $spare_mark $kind]]
+  }
+}
 foreach entry $legend {
-  lassign $entry colour label
-  gui::add_label [expr {$die_x + 0.03 * $die_x}] $y "\u25a0" "left center" $colour 13
+  lassign $entry colour label mark
+  gui::add_label [expr {$die_x + 0.03 * $die_x}] $y [expr {$mark eq "" ? "\u25a0" : $mark}] "left center" $colour 13
   gui::add_label [expr {$die_x + 0.065 * $die_x}] $y $label "left center" "#e0e0e0" 11
   set y [expr {$y - $step}]
 }

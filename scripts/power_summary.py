@@ -292,6 +292,24 @@ def print_summary(label, result):
     print(f"cells without a unit's name: {result['by_name_only'].get('unnamed', 0.0):.2f} mW, "
           f"shared out by the loads that they drive")
 
+    # Spare cells, counted apart: the flip-flops' internal power is their clock pins'
+    spares = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, (cell, internal, switching, leakage, total) in rows.items():
+        if re.match(r"spare_(g|out|cfg|dem)\d+_", name):
+            entry = spares[classify(name, cell, False)]
+            entry[0] += 1
+            for index, value in enumerate((internal, switching, leakage, total), start=1):
+                entry[index] += value * 1e3
+    if spares:
+        print()
+        print(f"{'spare cells':<22} {'cells':>8} {'internal':>9} {'switching':>9} {'leakage':>8} {'total mW':>9}")
+        for kind in CLASSES:
+            if kind in spares:
+                count, internal, switching, leakage, total = spares[kind]
+                print(f"{kind:<22} {count:>8} {internal:>9.3f} {switching:>9.3f} {leakage:>8.4f} {total:>9.3f}")
+        sums = [sum(entry[index] for entry in spares.values()) for index in range(5)]
+        print(f"{'spares total':<22} {sums[0]:>8} {sums[1]:>9.3f} {sums[2]:>9.3f} {sums[3]:>8.4f} {sums[4]:>9.3f}")
+
     # Against the sign-off report's own groups
     kinds = {name: classify(name, cell, name in result["clock_drivers"]) for name, (cell, *_) in rows.items()}
     tree = {name for name, kind in kinds.items() if kind == "clock-tree buffers"}
