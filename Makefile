@@ -19,7 +19,7 @@ SHELL := /bin/bash
 
 .PHONY: all synth synth-units loop-slack floorplan gplace place cts route gds views handoff handoff-check signoff ci bench gate-loads unit model clean FORCE
 
-all: gds views eco views-b
+all: gds views eco views-b eco-a1 views-a1 eco-b1 views-b1
 
 # Content stamps
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when they change,
@@ -244,6 +244,163 @@ $(B_VIEWS)/$(DESIGN).lef: $(B_DIR)/final/$(DESIGN).gds
 eco-equivalence: $(B_DIR)/final/$(DESIGN).gds
 	$(call prove,$(B_DIR)/equivalence,$(B_DIR)/final/$(DESIGN).v,$(B_SYNTH_DIR)/stages,$(B_RTL_FILES))
 
+# Steppings A1 and B1
+# The symmetric LLR range, a metal-only change of stepping A (A1) and of stepping B (B1). The patch
+# changes the RTL, the reference model and the cases of copies together; each copy is synthesized
+# with stepping A's script into the change's reference netlist.
+include scripts/stepping_a1.mk
+
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_a1.json"))["files"]))')
+B1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_b1.json"))["files"]))')
+A1_SYNTH_NETLIST := $(A1_DIR)/synth/$(DESIGN).synth.v
+B1_SYNTH_NETLIST := $(B1_DIR)/synth/$(DESIGN).synth.v
+
+.PHONY: stepping-a1-synth stepping-b1-synth eco-a1 eco-b1 views-a1 views-b1
+
+stepping-a1-synth: $(A1_SYNTH_NETLIST)
+stepping-b1-synth: $(B1_SYNTH_NETLIST)
+
+$(A1_DIR)/stamps/synth.sha256: $(A1_DIR)/applied.patch FORCE
+	$(call stamp,eco/design_a1.json $(A1_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(A1_SYNTH_NETLIST): $(A1_DIR)/stamps/synth.sha256
+	rm -rf $(A1_DIR)/synth
+	mkdir -p $(A1_DIR)/synth
+	$(call synthesize,$(A1_DIR)/synth,$(A1_RTL_FILES))
+	$(call synth_summary,$(A1_DIR)/synth/synth.log) || true
+
+$(B1_DIR)/stamps/synth.sha256: $(B1_DIR)/applied.patch FORCE
+	$(call stamp,eco/design_b1.json $(B1_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(B1_SYNTH_NETLIST): $(B1_DIR)/stamps/synth.sha256
+	rm -rf $(B1_DIR)/synth
+	mkdir -p $(B1_DIR)/synth
+	$(call synthesize,$(B1_DIR)/synth,$(B1_RTL_FILES))
+	$(call synth_summary,$(B1_DIR)/synth/synth.log) || true
+
+# The change's logic alone, from the kinds of logic cell that the spare clusters hold
+SPARE_KINDS := $(shell printf 'source flow/plan.tcl\nforeach {cell count} [concat $$plan(spare_grid_cells) $$plan(spare_cluster_cells)] {puts $$cell}\n' \
+  | tclsh | grep -v 'sdfr\|antenna\|dlygate' | sort -u)
+SYMMETRIC_DIR := $(BUILD)/symmetric_delta
+SYMMETRIC_DELTA := $(SYMMETRIC_DIR)/irc_symmetric_delta.v
+
+$(STAMPS)/symmetric_delta.sha256: FORCE
+	$(call stamp,eco/irc_symmetric_delta.sv eco/irc_symmetric_delta.sdc flow/plan.tcl tools/synth_spare_delta.tcl tools/tools.mk)
+
+$(SYMMETRIC_DELTA): $(STAMPS)/symmetric_delta.sha256
+	rm -rf $(SYMMETRIC_DIR)
+	mkdir -p $(SYMMETRIC_DIR)
+	$(call synthesize_spare_delta,$(SYMMETRIC_DIR),irc_symmetric_delta,eco/irc_symmetric_delta.sv,eco/irc_symmetric_delta.sdc,$(SPARE_KINDS))
+	$(call synth_summary,$(SYMMETRIC_DIR)/synth.log)
+
+# Metal-only ECO
+# flow/eco/symmetric_range.tcl maps the change onto the output-stage cluster's spares of the base
+# stepping's routed database, and the routing stage then wires only the nets whose pins changed. The
+# flow's finishing stages, under a variant of their own, write the final database, SPEF and GDS.
+A1_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/stepping_a1
+B1_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/stepping_b1
+ORFS_A1 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=stepping_a1,$(ORFS))
+ORFS_B1 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=stepping_b1,$(ORFS))
+METAL_ECO_INPUTS = flow/eco/symmetric_range.tcl flow/eco/net_wiring.py flow/plan.tcl tools/eco_route.tcl tools/tools.mk
+
+eco-a1: $(A1_DIR)/final/$(DESIGN).gds
+eco-b1: $(B1_DIR)/final/$(DESIGN).gds
+
+$(A1_DIR)/stamps/eco.sha256: $(BUILD)/final/$(DESIGN).gds $(SYMMETRIC_DELTA) $(A1_SYNTH_NETLIST) FORCE
+	$(call stamp,$(RESULTS)/6_final.odb $(SYMMETRIC_DELTA) $(A1_SYNTH_NETLIST) $(METAL_ECO_INPUTS))
+
+$(A1_RESULTS)/6_1_fill.odb: $(A1_DIR)/stamps/eco.sha256
+	rm -rf $(A1_RESULTS) $(A1_DIR)/eco
+	mkdir -p $(A1_RESULTS) $(A1_DIR)/eco
+	$(call metal_eco,$(RESULTS)/6_final.odb,$(A1_DIR)/eco,$@.new)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(A1_RESULTS)/
+	mv $@.new $@
+
+$(A1_DIR)/final/$(DESIGN).gds: $(A1_RESULTS)/6_1_fill.odb
+	$(ORFS_A1) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(@D)
+	$(call export_layout,$(A1_RESULTS)/6_final.odb,$(A1_DIR)/final/$(DESIGN).def,$(A1_DIR)/final/$(DESIGN).v)
+	cp $(A1_RESULTS)/6_final.gds $@
+
+$(B1_DIR)/stamps/eco.sha256: $(B_DIR)/final/$(DESIGN).gds $(SYMMETRIC_DELTA) $(B1_SYNTH_NETLIST) FORCE
+	$(call stamp,$(B_RESULTS)/6_final.odb $(SYMMETRIC_DELTA) $(B1_SYNTH_NETLIST) $(METAL_ECO_INPUTS))
+
+$(B1_RESULTS)/6_1_fill.odb: $(B1_DIR)/stamps/eco.sha256
+	rm -rf $(B1_RESULTS) $(B1_DIR)/eco
+	mkdir -p $(B1_RESULTS) $(B1_DIR)/eco
+	$(call metal_eco,$(B_RESULTS)/6_final.odb,$(B1_DIR)/eco,$@.new)
+	cp $(B_RESULTS)/6_1_fill.sdc $(B_RESULTS)/5_route.sdc $(B1_RESULTS)/
+	mv $@.new $@
+
+$(B1_DIR)/final/$(DESIGN).gds: $(B1_RESULTS)/6_1_fill.odb
+	$(ORFS_B1) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(@D)
+	$(call export_layout,$(B1_RESULTS)/6_final.odb,$(B1_DIR)/final/$(DESIGN).def,$(B1_DIR)/final/$(DESIGN).v)
+	cp $(B1_RESULTS)/6_final.gds $@
+
+# Hand-off views of A1 and B1, as stepping A's
+views-a1: $(A1_DIR)/views/$(DESIGN).lef
+views-b1: $(B1_DIR)/views/$(DESIGN).lef
+
+$(A1_DIR)/views/$(DESIGN).lef: $(A1_DIR)/final/$(DESIGN).gds
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(A1_DIR)/final/$(DESIGN).v $(A1_RESULTS)/6_final.spef $(@D)/
+	cp $(SDC) $(@D)/$(DESIGN).sdc
+	for corner in $(CORNERS); do \
+	  $(call write_views,$(A1_RESULTS)/6_final.odb,$(@D)/6_final.spef,$$corner,$(@D)); \
+	done
+	test -s $@
+
+$(B1_DIR)/views/$(DESIGN).lef: $(B1_DIR)/final/$(DESIGN).gds
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(B1_DIR)/final/$(DESIGN).v $(B1_RESULTS)/6_final.spef $(@D)/
+	cp $(SDC) $(@D)/$(DESIGN).sdc
+	for corner in $(CORNERS); do \
+	  $(call write_views,$(B1_RESULTS)/6_final.odb,$(@D)/6_final.spef,$$corner,$(@D)); \
+	done
+	test -s $@
+
+# The changes' final netlists against their patched RTL
+.PHONY: eco-equivalence-a1 eco-equivalence-b1
+
+eco-equivalence-a1: $(A1_DIR)/final/$(DESIGN).gds
+	$(call prove,$(A1_DIR)/equivalence,$(A1_DIR)/final/$(DESIGN).v,$(A1_DIR)/synth/stages,$(A1_RTL_FILES))
+
+eco-equivalence-b1: $(B1_DIR)/final/$(DESIGN).gds
+	$(call prove,$(B1_DIR)/equivalence,$(B1_DIR)/final/$(DESIGN).v,$(B1_DIR)/synth/stages,$(B1_RTL_FILES))
+
+# Spare cells after each stage, against the list taken at their insertion after global placement;
+# the flip-flops are held from the clock tree on
+SPARE_LIST := $(RESULTS)/spares.tsv
+SPARE_STAGES := $(foreach stage,3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place,$(RESULTS)/$(stage).odb:0) \
+  $(foreach stage,4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final,$(RESULTS)/$(stage).odb:1)
+SPARE_LATER_STAGES = $(B_RESULTS)/6_final.odb:1 $(A1_RESULTS)/6_final.odb:1 $(B1_RESULTS)/6_final.odb:1
+SPARE_CHECKS := $(BUILD)/checks/spares
+
+.PHONY: spares-check spares-fault
+
+spares-check: $(BUILD)/final/$(DESIGN).gds $(B_DIR)/final/$(DESIGN).gds $(A1_DIR)/final/$(DESIGN).gds $(B1_DIR)/final/$(DESIGN).gds
+	@mkdir -p $(SPARE_CHECKS)
+	@status=0; \
+	for entry in $(SPARE_STAGES) $(SPARE_LATER_STAGES); do \
+	  layout=$${entry%:*}; \
+	  $(call check_spares,$(SPARE_LIST),$$layout,$${entry##*:}) > $(SPARE_CHECKS)/$$(basename $$layout .odb).log 2>&1 || status=1; \
+	  grep -h "^Spares:\|^FAIL" $(SPARE_CHECKS)/$$(basename $$layout .odb).log || { echo "FAIL  spares: no result for $$layout"; status=1; }; \
+	done; \
+	exit $$status
+
+# The spare check on a copy of the placed layout with one spare moved must fail
+spares-fault: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(SPARE_CHECKS)
+	$(call move_spare,$(RESULTS)/3_3_place_gp.odb,$(SPARE_CHECKS)/moved.odb) > $(SPARE_CHECKS)/moved.log 2>&1
+	@if $(call check_spares,$(SPARE_LIST),$(SPARE_CHECKS)/moved.odb,0) > $(SPARE_CHECKS)/fault.log 2>&1; then \
+	  echo "FAIL  the spare check passed a layout with a moved spare"; exit 1; \
+	fi
+	@grep -h "FAIL" $(SPARE_CHECKS)/fault.log | head -2
+	@echo "The spare check fails on a moved spare, as it must"
+
 # Hand-off
 # Both steppings' packages for chip integration, from the finished layouts and sign-off runs, and the
 # check that reads them as a chip team would
@@ -251,27 +408,39 @@ include scripts/handoff.mk
 
 # Sign-off
 # The whole run and the project's own checks; failures here are the next work, not CI's.
-# Stepping A first, then stepping B's ECO on its routed database, one sign-off run at a time.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-signoff: gds views eco views-b
+# Stepping A first, then stepping B's ECO and the metal-only changes A1 and B1 on the routed
+# databases, one sign-off run at a time. SIGNOFF_ARGS=--record writes the runs' figures to
+# runs/signoff.csv.
+signoff: all
 	@status=0; \
 	signoff run $(CONFIG) -D out=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	mkdir -p $(BUILD)/checks/floorplan $(B_DIR)/checks/floorplan; \
+	mkdir -p $(BUILD)/checks/floorplan $(B_DIR)/checks/floorplan $(A1_DIR)/checks/floorplan $(B1_DIR)/checks/floorplan; \
 	bash scripts/check_floorplan.sh $(BUILD)/final/$(DESIGN).def $(SYNTH_NETLIST) | tee $(BUILD)/checks/floorplan/run.log || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/$(DESIGN)-b.toml --out $(BUILD)/signoff/$(DESIGN)-b -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	bash scripts/check_floorplan.sh $(B_DIR)/final/$(DESIGN).def $(B_SYNTH_NETLIST) | tee $(B_DIR)/checks/floorplan/run.log || status=1; \
 	$(MAKE) --no-print-directory checks-b || status=1; \
+	signoff run signoff/$(DESIGN)-a1.toml --out $(BUILD)/signoff/$(DESIGN)-a1 -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-a1 || status=1; \
+	bash scripts/check_floorplan.sh $(A1_DIR)/final/$(DESIGN).def $(A1_SYNTH_NETLIST) | tee $(A1_DIR)/checks/floorplan/run.log || status=1; \
+	$(MAKE) --no-print-directory checks-a1 || status=1; \
+	signoff run signoff/$(DESIGN)-b1.toml --out $(BUILD)/signoff/$(DESIGN)-b1 -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-b1 || status=1; \
+	bash scripts/check_floorplan.sh $(B1_DIR)/final/$(DESIGN).def $(B1_SYNTH_NETLIST) | tee $(B1_DIR)/checks/floorplan/run.log || status=1; \
+	$(MAKE) --no-print-directory checks-b1 || status=1; \
+	$(MAKE) --no-print-directory spares-check || status=1; \
+	$(MAKE) --no-print-directory symmetric-difference || status=1; \
 	exit $$status
 
-# Power of both steppings' sign-off runs by cell class and by unit, from the power table of each
+# Power of every level's sign-off run by cell class and by unit, and of the spares, from the power table of each
 # run and its final DEF. It rebuilds nothing and fails on a missing table or a total unlike the report's.
 .PHONY: power-summary
 
 power-summary:
 	python3 -B scripts/power_summary.py $(BUILD)/signoff/$(DESIGN):$(BUILD)/final/$(DESIGN).def \
-	  $(BUILD)/signoff/$(DESIGN)-b:$(B_DIR)/final/$(DESIGN).def
+	  $(BUILD)/signoff/$(DESIGN)-b:$(B_DIR)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)-a1:$(A1_DIR)/final/$(DESIGN).def \
+	  $(BUILD)/signoff/$(DESIGN)-b1:$(B1_DIR)/final/$(DESIGN).def
 
 # The kit's extra DRC rules on both steppings' final GDS, outside the whole run
 # The sign-off configurations leave the extra rules out, as a release of this size does, so this
@@ -362,6 +531,7 @@ ci:
 	mkdir -p $(CI_DIR); \
 	step "sign-off lock, design, bench, coverage and mutants" signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench -j $(THREADS) || true; \
 	step "stepping B: patch, sign-off lock, design and bench" $(MAKE) --no-print-directory ci-stepping-b || true; \
+	step "steppings A1 and B1: patch, sign-off lock, design and bench, and their words against A's and B's" $(MAKE) --no-print-directory ci-steppings-1 || true; \
 	step "reference model self-test" python3 model/test_model.py || true; \
 	step "unit benches" $(MAKE) --no-print-directory unit || true; \
 	step "clock gate enables known after reset, RTL" bash scripts/gate_enables_sim.sh "" $(CI_DIR)/gate_enables_rtl || true; \
@@ -370,13 +540,15 @@ ci:
 	  step "equivalence of the placed netlist" $(MAKE) --no-print-directory ci-equivalence || true; \
 	  step "early sign-off on the placed layout" signoff run $(CONFIG) --early $(BUILD)/placed/$(DESIGN).def --out $(CI_DIR)/signoff_early -j $(THREADS) || true; \
 	  step "floorplan and scan checks" bash scripts/check_floorplan.sh $(BUILD)/placed/$(DESIGN).def $(SYNTH_NETLIST) || true; \
+	  step "spare cells as inserted, and the check failing on a moved spare" $(MAKE) --no-print-directory ci-spares || true; \
 	else \
-	  for name in "placement checks" "equivalence of the placed netlist" "early sign-off on the placed layout" "floorplan and scan checks"; do skip "$$name" "the flow"; done; \
+	  for name in "placement checks" "equivalence of the placed netlist" "early sign-off on the placed layout" "floorplan and scan checks" \
+	    "spare cells as inserted, and the check failing on a moved spare"; do skip "$$name" "the flow"; done; \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-placed-checks ci-equivalence
+.PHONY: ci-placed-checks ci-equivalence ci-steppings-1 ci-spares
 
 ci-placed-checks:
 	mkdir -p $(CI_DIR)
@@ -386,6 +558,15 @@ ci-placed-checks:
 
 ci-stepping-b: stepping-b-rtl
 	signoff run signoff/$(DESIGN)-b.toml --only lock,design,bench --out $(CI_DIR)/signoff_bench_b -j $(THREADS)
+
+ci-steppings-1: stepping-a1-rtl stepping-b1-rtl
+	signoff run signoff/$(DESIGN)-a1.toml --only lock,design,bench --out $(CI_DIR)/signoff_bench_a1 -j $(THREADS)
+	signoff run signoff/$(DESIGN)-b1.toml --only lock,design,bench --out $(CI_DIR)/signoff_bench_b1 -j $(THREADS)
+	$(MAKE) --no-print-directory symmetric-difference
+
+ci-spares: $(RESULTS)/3_3_place_gp.odb
+	$(call check_spares,$(SPARE_LIST),$(RESULTS)/3_3_place_gp.odb,0)
+	$(MAKE) --no-print-directory spares-fault
 
 ci-equivalence:
 	$(call prove,$(CI_DIR)/equivalence,$(BUILD)/placed/$(DESIGN).v,$(SYNTH_DIR)/stages)

@@ -311,3 +311,39 @@ descriptor takes the value at the first RE of each later subframe, and the
 subframe that is open keeps the value that it started with. The load applies
 to all six RBs of the subframe. The arithmetic is given in the specification
 (Narok-IRC specification, Stepping B).
+
+Steppings A1 and B1
+-------------------
+
+Steppings A1 and B1 give the LLR words a symmetric range, so that a later
+stage can negate any LLR without overflow. Every byte of an LLR word (kind 0
+in ``llr_tag`` bits 1:0) that would leave as 0x80 (-128) leaves as 0x81
+(-127). Each byte is handled on its own, so a 16QAM word can have none to
+four bytes raised and a QPSK word none to two. The last LLR word of a
+read-out is handled like the others. A1 is stepping A with this change, and
+B1 is stepping B with it.
+
+=================  =================  ===================
+A byte of 0x80 in  Steppings A and B  Steppings A1 and B1
+=================  =================  ===================
+an LLR word        0x80               0x81
+a response word    0x80               0x80
+a status word      0x80               0x80
+=================  =================  ===================
+
+Response and status words are never changed, for example the response to a
+read of address 0x80 (0x80010000) or a status word of group 0x80. The change
+is made as the word is loaded into the output register, so every word leaves
+in the same cycle as in stepping A or B, and ``llr_valid``, ``llr_tag`` and
+the order of words are unchanged. The sums in the LLR banks keep their
+values. A sum of -128 stays -128 in the bank, later repetitions add to -128,
+and only the word that leaves is raised.
+
+For example, take a 16QAM group of two repetitions. A codeword position whose
+four LLRs are -128, 37, -128 and -128 after the first repetition holds
+0x80802580 in its bank. If the second repetition adds -4, 2, 0 and 5 there,
+the sums become -128, 39, -128 and -123, and the read-out word is 0x85802780
+in steppings A and B and 0x85812781 in A1 and B1. If the group has 128 data
+REs, is group 0x80 and its second repetition has sequence number 2, the
+status word after the read-out (count 128, with the read-out, 16QAM and last
+flags) is 0x0280A880 in every stepping.

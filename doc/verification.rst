@@ -489,3 +489,67 @@ The unit benches of the solver (``tests/unit``) run only on stepping A's RTL.
 Their vector generator still forms stepping A's unsaturated 33-bit sum, so
 they are not run on the patched copy; the top-level runs cover the load
 stage there, including a diagonal load that changes the solution.
+
+Steppings A1 and B1
+-------------------
+
+The symmetric-range change (Narok-IRC interface, Steppings A1 and B1) is one
+patch that changes the RTL, the reference model and the cases together.
+``make stepping-a1-rtl`` applies it to a copy of stepping A's RTL, model and
+cases, and ``make stepping-b1-rtl`` to a copy that holds stepping B's patched
+RTL instead. Both models take a ``symmetric`` option
+(``IrcModel(stepping, symmetric)`` and ``CycleModel(stepping, lanes,
+symmetric)``), which raises LLR bytes of 0x80 as the cycle model loads the
+output register. The patched generator turns it on, writes A1's cases into
+the copy's ``tests/cases`` and B1's into its ``stepping_b``, and its
+``--check`` works in the copy. The model self-test gains a test of the
+option, in which only LLR words change and the sums keep -128.
+
+The twelve cases of stepping A already reach 0x80 in LLR bytes through the
+8-bit saturation, but only seven times in QPSK read-outs and never in a
+status word. We therefore added one case, ``symmetric_range``. The testbench
+takes at most twelve runs, so this case also stands for ``gate_idle``. It
+runs ``gate_idle``'s program unchanged, and the generator checks that every
+word of that part keeps its cycles. Once ``gate_idle``'s trace has ended, it
+sends a polled write of GROUP 0x80 and LLR_SCALE 0xFF and a read of the
+absent address 0x80 (response 0x80010000). Then follow one QPSK subframe and
+a 16QAM group of two repetitions, each with 128 data REs in RB 2 on the
+ideal channel, so that their status words hold 0x80 in the count and the
+group bytes. The last of every four REs carries all-one bits, which saturate
+to -128 on every LLR. Seventeen reads with 0x80 bytes in their responses
+arrive during the last read-out and go ahead of its waiting words. The A1
+and B1 runs use ``symmetric_range`` in place of ``gate_idle``, and the case
+takes 18,843 cycles against ``gate_idle``'s 9,632.
+
+``make symmetric-difference`` compares, case by case, stepping A's expected
+files with A1's and stepping B's with B1's. For a case that stepping A does
+not have, the base files come from the copy's generator with the option
+off. It fails unless the stimulus and ``smp.hex`` are equal, ``out.hex``
+has the same lines with the same cycles, flags and tags, every LLR byte of
+0x80 has become 0x81 and nothing else has changed. It also fails unless,
+over all cases, both QPSK LLR bytes and all four 16QAM LLR bytes are raised
+somewhere, and some response and some status word keep a 0x80 byte. The
+run on the present copies passes, with these counts of raised LLR bytes
+(lanes 0 to 3) and of kept words with a 0x80 byte, equal for A/A1 and B/B1:
+
+=====================  ======================  ==========================  =========  ======
+Cases                  QPSK                    16QAM                       Responses  Status
+=====================  ======================  ==========================  =========  ======
+the twelve of A        7 (2, 5)                3,865 (1,401, 1,369,        2          0
+                                               548, 547)
+``symmetric_range``    149 (71, 78)            315 (75, 85, 75, 80)        19         3
+=====================  ======================  ==========================  =========  ======
+
+On a corrupted copy the comparison failed three times, as it should: a raised
+byte set back to 0x80 in ``workload``, a status byte of 0x80 raised in
+``symmetric_range``, and B1's ``in.hex`` of ``symmetric_range`` left out, as
+for a case that stepping A holds.
+
+With sign-off's design and bench checks, A1 and B1 passed all twelve runs on
+their copies. Stepping A's unchanged RTL failed eleven of them against A1's
+cases at the first raised byte (``reset_both`` has no LLR byte of 0x80).
+Sign-off's mutant check on A1, with the default draw, caught 30 of 30 mutants
+over all modules, one of them in the new byte detector, and 16 of 20 in
+control logic. The four survivors are release 1.1's mutants 98, 99, 101 and
+109 (Surviving mutants). Coverage and the gate-level runs were not run on
+either copy, nor the mutant check on B1.

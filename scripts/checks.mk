@@ -51,3 +51,27 @@ checks-b:
 	bash scripts/four_state_sim.sh $(B_FINAL).v $(BUILD)/stepping_b/checks/four_state_final || status=1; \
 	bash scripts/gate_enables_sim.sh $(B_FINAL).v $(BUILD)/stepping_b/checks/gate_enables_final || status=1; \
 	exit $$status
+
+# Steppings A1 and B1, as stepping B
+A1_FINAL := $(BUILD)/stepping_a1/final/$(DESIGN)
+A1_CHECKS := FINAL=$(A1_FINAL) CHECKS_DIR=$(BUILD)/stepping_a1/checks \
+  FINAL_SPEF=$(if $(wildcard $(BUILD)/signoff/$(DESIGN)-a1/parasitics/*.spef),$(BUILD)/signoff/$(DESIGN)-a1/parasitics/CORNER.spef,$(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/stepping_a1/6_final.spef)
+B1_FINAL := $(BUILD)/stepping_b1/final/$(DESIGN)
+B1_CHECKS := FINAL=$(B1_FINAL) CHECKS_DIR=$(BUILD)/stepping_b1/checks \
+  FINAL_SPEF=$(if $(wildcard $(BUILD)/signoff/$(DESIGN)-b1/parasitics/*.spef),$(BUILD)/signoff/$(DESIGN)-b1/parasitics/CORNER.spef,$(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/stepping_b1/6_final.spef)
+
+.PHONY: checks-a1 checks-b1
+
+checks-a1:
+	@status=0; \
+	$(MAKE) --no-print-directory $(A1_CHECKS) check-scan check-tm2 check-clock-slew check-targets || status=1; \
+	bash scripts/four_state_sim.sh $(A1_FINAL).v $(BUILD)/stepping_a1/checks/four_state_final || status=1; \
+	bash scripts/gate_enables_sim.sh $(A1_FINAL).v $(BUILD)/stepping_a1/checks/gate_enables_final || status=1; \
+	exit $$status
+
+checks-b1:
+	@status=0; \
+	$(MAKE) --no-print-directory $(B1_CHECKS) check-scan check-tm2 check-clock-slew check-targets || status=1; \
+	bash scripts/four_state_sim.sh $(B1_FINAL).v $(BUILD)/stepping_b1/checks/four_state_final || status=1; \
+	bash scripts/gate_enables_sim.sh $(B1_FINAL).v $(BUILD)/stepping_b1/checks/gate_enables_final || status=1; \
+	exit $$status

@@ -1,0 +1,277 @@
+# Steppings A1 and B1: the symmetric LLR range, built from the output-stage cluster's spare cells in a
+# routed database. No cell is added, moved or resized: spare inputs leave their tie cells for the
+# change's nets, and the routing stage that follows wires only the nets that this script lists.
+
+source [file join [file dirname [info script]] .. plan.tcl]
+
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Registers by RTL name
+# Names in the database carry the register's cell type after a dollar sign and escaped brackets.
+array set register {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  set register([lindex [split $name \$] 0]) $inst
+}
+
+proc register_inst {name} {
+  global register
+  if {![info exists register($name)]} {
+    utl::error FLW 990 "No register $name in the start database"
+  }
+  return $register($name)
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 991 "[$inst getName]/$pin is unconnected"
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Delta netlist
+set channel [open $::env(ECO_DELTA)]
+set text [read $channel]
+close $channel
+if {[regexp {\n\s*assign\s} $text]} {
+  utl::error FLW 992 "The delta netlist has assign statements, which this script does not build"
+}
+set cells {}
+foreach {- master name pins} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set connections {}
+  foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+    lappend connections $pin [string trim [string map {\\ ""} $net]]
+  }
+  lappend cells [list $master [string map {\\ ""} $name] $connections]
+}
+puts "ECO: [llength $cells] cells in the delta netlist"
+
+# Delta ports on the database: the output registers' D nets are its inputs, and bit 0 of each byte
+# gets a new net at its D pin
+set output_registers {}
+array set port_net {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set inst [register_inst u_demap.u_skid.llr_data\[$bit\]]
+  lappend output_registers $inst
+  set port_net(data_next\[$bit\]) [pin_net $inst D]
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  set inst [register_inst u_demap.u_skid.llr_tag\[$bit\]]
+  lappend output_registers $inst
+  set port_net(kind_next\[$bit\]) [pin_net $inst D]
+}
+set changed [dict create]
+foreach name [array names port_net] {
+  dict set changed [$port_net($name) getName] $port_net($name)
+}
+for {set byte 0} {$byte < 4} {incr byte} {
+  set port_net(low_next\[$byte\]) [odb::dbNet_create $block "eco_symmetric_low\[$byte\]"]
+}
+
+# Spares of the output-stage cluster that no earlier change has used: every input still on a tie
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::plan(spare_tie)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_out* [$inst getName]]} {
+    continue
+  }
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set unused 0
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![tie_net [$iterm getNet]]} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+
+# Each delta cell, inputs first, to the nearest free spare of its kind from the middle of what it
+# connects to that has a place already
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne "" && ![string match spare_* [[$iterm getInst] getName]]} {
+      lappend points [centre [$iterm getInst]]
+    }
+  }
+  return $points
+}
+
+set placed [dict create]
+set pending $cells
+set mapping {}
+while {[llength $pending] > 0} {
+  set next {}
+  foreach cell $pending {
+    lassign $cell master name connections
+    set points {}
+    set ready 1
+    dict for {pin net} $connections {
+      set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
+      if {[$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[info exists port_net($net)]} {
+        set points [concat $points [net_points $port_net($net)]]
+      } elseif {[dict exists $placed $net]} {
+        lappend points [dict get $placed $net]
+      } else {
+        set ready 0
+      }
+    }
+    if {!$ready} {
+      lappend next $cell
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set x [expr {$x / max(1, [llength $points])}]
+    set y [expr {$y / max(1, [llength $points])}]
+    if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+      utl::error FLW 993 "No free $master left in the output-stage cluster for $name"
+    }
+    set best ""
+    set best_distance 0
+    foreach spare [dict get $free $master] {
+      lassign [centre $spare] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    lappend mapping [list $name $master $best $connections]
+    dict for {pin net} $connections {
+      set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        dict set placed $net [centre $best]
+      }
+    }
+  }
+  if {[llength $next] == [llength $pending]} {
+    utl::error FLW 994 "The delta netlist has cells whose inputs nothing drives"
+  }
+  set pending $next
+}
+
+# Connections: a spare's input leaves its tie for the change's net, its output drives a new net
+proc delta_net {name} {
+  global port_net block
+  if {[info exists port_net($name)]} {
+    return $port_net($name)
+  }
+  set internal "eco_symmetric_n[string map {_ ""} $name]"
+  set net [$block findNet $internal]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $internal]
+  }
+  return $net
+}
+
+foreach entry $mapping {
+  lassign $entry name master spare connections
+  $spare setDoNotTouch 0
+  dict for {pin net_name} $connections {
+    set iterm [$spare findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      dict set changed [$old getName] $old
+      $iterm disconnect
+    }
+    set net [delta_net $net_name]
+    $iterm connect $net
+    dict set changed [$net getName] $net
+  }
+  $spare setDoNotTouch 1
+}
+
+# Bit 0 of each byte takes its new D value
+for {set byte 0} {$byte < 4} {incr byte} {
+  set inst [register_inst u_demap.u_skid.llr_data\[[expr {8 * $byte}]\]]
+  set d_pin [$inst findITerm D]
+  $d_pin disconnect
+  $d_pin connect $port_net(low_next\[$byte\])
+  dict set changed [$port_net(low_next\[$byte\]) getName] $port_net(low_next\[$byte\])
+}
+
+# Tie nets stay held once their lifted inputs are gone
+dict for {name net} $changed {
+  if {[tie_net $net]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Every net whose pins changed loses its wiring, for the routing stage
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Mapping table: each spare used, its function in the change, and its distance from the nearest
+# output register
+set channel [open $::env(ECO_MAPPING) w]
+puts $channel "delta cell\tspare\tcell\tfunction\tdistance from the output registers (um)"
+foreach entry $mapping {
+  lassign $entry name master spare connections
+  set pins {}
+  dict for {pin net_name} $connections {
+    lappend pins "$pin=$net_name"
+  }
+  lassign [centre $spare] spare_x spare_y
+  set nearest ""
+  foreach inst $output_registers {
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - $spare_x, $y - $spare_y) / $micron}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  puts $channel [join [list $name [$spare getName] $master [join $pins " "] [format %.1f $nearest]] \t]
+}
+close $channel
+
+# Cluster cells left for a next change
+set left {}
+dict for {master spares} $free {
+  lappend left "$master [llength $spares]"
+}
+puts "ECO: cluster cells left: [join [lsort $left] {, }]"
+
+set channel [open $::env(ECO_NETS) w]
+foreach name [lsort [dict keys $changed]] {
+  puts $channel $name
+}
+close $channel
+puts "ECO: [llength $mapping] spares used, [dict size $changed] nets changed"
+
+write_def $::env(ECO_DEF)
