@@ -362,6 +362,17 @@ $(B1_DIR)/views/$(DESIGN).lef: $(B1_DIR)/final/$(DESIGN).gds
 	done
 	test -s $@
 
+# Slack into the output registers' D pins, before and after each change, on sign-off's parasitics
+.PHONY: changed-paths
+
+changed-paths:
+	mkdir -p $(BUILD)/checks/changed_paths
+	CHANGED_LAYOUTS="A $(BUILD)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)/parasitics \
+	  A1 $(A1_DIR)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)-a1/parasitics \
+	  B $(B_DIR)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)-b/parasitics \
+	  B1 $(B1_DIR)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)-b1/parasitics" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/changed_paths.tcl | tee $(BUILD)/checks/changed_paths/run.log
+
 # The changes' final netlists against their patched RTL
 .PHONY: eco-equivalence-a1 eco-equivalence-b1
 
