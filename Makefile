@@ -453,32 +453,36 @@ power-summary:
 	  $(BUILD)/signoff/$(DESIGN)-b:$(B_DIR)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)-a1:$(A1_DIR)/final/$(DESIGN).def \
 	  $(BUILD)/signoff/$(DESIGN)-b1:$(B1_DIR)/final/$(DESIGN).def
 
-# The kit's extra DRC rules on both steppings' final GDS, outside the whole run
+# The kit's extra DRC rules on every level's final GDS, outside the whole run
 # The sign-off configurations leave the extra rules out, as a release of this size does, so this
 # target runs sign-off's drc check on copies of them with the extra rules on. It rebuilds nothing.
 DRC_EXTRA := $(BUILD)/drc_extra
 # The flat front-end and latch-up parts run for hours on one core each: a longer time-out for them
 DRC_PATIENCE ?= 6
+DRC_LEVELS := $(DESIGN):$(BUILD)/final $(DESIGN)-b:$(B_DIR)/final $(DESIGN)-a1:$(A1_DIR)/final $(DESIGN)-b1:$(B1_DIR)/final
 
 .PHONY: drc-extra
 
 drc-extra:
-	@for file in $(BUILD)/final/$(DESIGN).gds $(B_DIR)/final/$(DESIGN).gds; do \
-	  test -s $$file || { echo "drc-extra: $$file is missing; build the layout first"; exit 1; }; \
+	@for level in $(DRC_LEVELS); do \
+	  test -s $${level#*:}/$(DESIGN).gds || { echo "drc-extra: $${level#*:}/$(DESIGN).gds is missing; build the layout first"; exit 1; }; \
 	done
 	mkdir -p $(DRC_EXTRA)
 	{ echo 'patience = $(DRC_PATIENCE)'; sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG); } > $(DRC_EXTRA)/$(DESIGN).toml
-	{ echo 'patience = $(DRC_PATIENCE)'; sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/|"$(BUILD)/|' signoff/$(DESIGN)-b.toml; } > $(DRC_EXTRA)/$(DESIGN)-b.toml
-	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$(DESIGN).toml
-	grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$(DESIGN)-b.toml
-	@signoff run $(DRC_EXTRA)/$(DESIGN).toml -D out=$(BUILD) --only drc --out $(DRC_EXTRA)/$(DESIGN) -j $(THREADS) -v \
-	  > $(DRC_EXTRA)/$(DESIGN).log 2>&1 & a=$$!; \
-	signoff run $(DRC_EXTRA)/$(DESIGN)-b.toml --only drc --out $(DRC_EXTRA)/$(DESIGN)-b -j $(THREADS) -v \
-	  > $(DRC_EXTRA)/$(DESIGN)-b.log 2>&1 & b=$$!; \
+	for level in b a1 b1; do \
+	  { echo 'patience = $(DRC_PATIENCE)'; sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/|"$(BUILD)/|' \
+	    signoff/$(DESIGN)-$$level.toml; } > $(DRC_EXTRA)/$(DESIGN)-$$level.toml; \
+	done
+	for level in $(DRC_LEVELS); do grep -q "^extra_rules = true$$" $(DRC_EXTRA)/$${level%%:*}.toml; done
+	@pids=""; \
+	for level in $(DRC_LEVELS); do \
+	  name=$${level%%:*}; \
+	  signoff run $(DRC_EXTRA)/$$name.toml -D out=$(BUILD) --only drc --out $(DRC_EXTRA)/$$name -j $(THREADS) -v \
+	    > $(DRC_EXTRA)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	status=0; \
-	wait $$a || status=1; \
-	wait $$b || status=1; \
-	cat $(DRC_EXTRA)/$(DESIGN).log $(DRC_EXTRA)/$(DESIGN)-b.log; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(DRC_LEVELS); do cat $(DRC_EXTRA)/$${level%%:*}.log; done; \
 	exit $$status
 
 # Tests

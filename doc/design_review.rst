@@ -199,3 +199,85 @@ was reviewed in the same way before the RTL changed.
        subframe's open event or its first RB), never by a register write.
      - ``+test=packets`` (a configuration write in the middle of a subframe),
        cycle-identical with the reference model.
+
+Release 1.2 review
+------------------
+
+Spare cells in stepping A's base and the first metal-only change (steppings
+A1 and B1) were reviewed in the same way before the layout changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Each LLR byte needs an 8-input AND (word kind, bit 7, not bits 6 to
+       1) and an OR into bit 0, about eight two-input cells a byte and 33 a
+       word. A grid group gives at most three NOR-type gates, and a 200 um
+       grid puts about 1.6 groups within 200 um of a point on the east edge,
+       so the detector would hop 200 to 300 um between groups, and nothing
+       can be added once the base masks are cut.
+     - high
+     - A cluster of eight groups within 60 um of the output registers, with
+       3- and 4-input NAND, NOR and AND cells; the change is cut in at the
+       output registers' D pins; A1 is built and signed off on the candidate
+       stepping A before its base is released.
+     - The A1 ECO's mapping table (21 spares, 7.7 to 17.3 um from the output
+       registers), its sign-off run and the cluster cells left (the run
+       record of release 1.2's metal-only change).
+   * - R15
+     - A new net of 200 to 300 um on one layer to a small gate input breaks
+       the antenna ratio, and the usual repair adds a diode, an added cell
+       that frozen base layers forbid.
+     - medium
+     - Two antenna diodes in every spare group and two more in each cluster
+       group; the change's nets stay within the cluster; the routing stage
+       cures antennas with metal only and stops on any antenna violation
+       left, naming the net for a spare diode.
+     - Sign-off's antenna check and frozen base layers on A1 and B1; the
+       routing stage's own antenna check (no violation on the 72 nets).
+   * - R16
+     - A dont_touch spare flip-flop stops the tree builder; an unclocked one
+       would, once used, add a sink to a fixed tree, possibly over the leaf
+       fanout of eight, on no chain, so full scan breaks.
+     - medium
+     - Spare flip-flops join ``clk_core``, the core reset and a ``scan_en``
+       leaf when placed and are stitched into the chains with D tied; after
+       the tree any on a configuration leaf moves to another leaf; they are
+       held (dont_touch) only from then on. Every spare is compared by name,
+       cell and place with the insertion's list after each stage.
+     - The floorplan and scan check (every flop on a chain, chains balanced,
+       spare groups complete and tied); the scan shift simulation through
+       every chain with the spare flip-flops; ``make spares-check`` on every
+       stage and level, and ``make spares-fault`` failing on a moved spare;
+       the clock tree's figures and the spares' power in the recorded run.
+   * - R17
+     - An incremental global and detailed route also reroutes neighbouring
+       nets and clock trunks, and sign-off's frozen clock tree compares
+       cells, places and sinks, not wires. A rerouted leaf at the output
+       registers could break fast-corner hold, port-register skew or the
+       0.25 ns clock slew limit, with no delay cell nearby.
+     - high
+     - The routing stage turns every other net's wires into special wires,
+       which the router leaves, routes the changed nets alone and splices
+       only their wiring back; it stops if any held net's wiring differs.
+       The clusters hold delay cells.
+     - Sign-off's ``nets_rerouted`` goal (at most 72, the nets that the
+       change connects) and frozen clock tree on A1 and B1, and their timing
+       at every corner and mode; the slack into the output registers before
+       and after (``make changed-paths``).
+   * - R18
+     - A group ties 23 to 27 inputs, and one tie-low cell driving over 20
+       of them breaks the fanout limit of eight; spares may not be repaired,
+       so the electrical check fails on about 100 nets.
+     - medium
+     - At most eight inputs on a tie cell: three tie cells in a grid group
+       (23 inputs), six in a cluster group (45).
+     - Sign-off's electrical check on stepping A; the floorplan check and
+       the spare comparison count every tie cell's loads (336 tie cells, at
+       most eight each).

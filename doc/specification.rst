@@ -1200,3 +1200,98 @@ patched RTL (``make eco-equivalence``), so a wrong choice cannot pass.
 Stepping B has its own sign-off configuration, ``signoff/narok_irc-b.toml``,
 with the same limits as stepping A, a frozen table against stepping A's
 routed layout and a goal on the instances added or moved.
+
+Steppings A1 and B1
+-------------------
+
+Steppings A1 and B1 are the first metal-only change: LLR words leave with a
+symmetric range, as the interface document gives it (Narok-IRC interface,
+Steppings A1 and B1). A1 changes stepping A's routed database and B1 stepping
+B's. No cell is added, removed, resized or moved, so the base layers (every
+layer below Metal1, and fill) stay as they are, and so do macros, pins,
+outline, the clock tree and the grid's TopMetal1 and TopVia1. Only
+connections on Metal1 to Metal5 and their vias change, and only the change's
+own nets are routed.
+
+Function and delivery
+~~~~~~~~~~~~~~~~~~~~~
+
+The change is one patch (``eco/stepping_a1.patch``) of the RTL, the
+reference model and the cases, which ``make stepping-a1-rtl`` applies to a
+copy of stepping A's files and ``make stepping-b1-rtl`` to a copy that holds
+stepping B's patched RTL. In ``irc_output_skid`` the output register's next
+word and tag are formed first, and the register loads that word with every
+LLR byte of 0x80 raised to 0x81 when the tag's kind is 0. The raise is
+applied at the register's input on every cycle, also to a word that is held,
+where it changes nothing, so that the logic sits at the D pins and nowhere
+else. Each copy is synthesized with stepping A's script into the change's
+reference netlist.
+
+The layout change does not resynthesize the design. The logic is written once
+more as its own module (``eco/irc_symmetric_delta.sv``). Its inputs are the
+nets at the D pins of ``llr_data[31:0]`` and ``llr_tag[1:0]``, and its
+outputs are the new D values of each byte's bit 0:
+
+::
+
+   low_next[k] = data_next[8k] | (kind_next == 0 && data_next[8k+7:8k+1] == 7'b1000000)
+
+It is synthesized alone, with every cell barred but the logic kinds that the
+spare clusters hold, into 21 cells: per byte a NOR4 and a NOR2 over bits 1 to
+6, a NAND4 with bit 7 and the word kind, an inverter on bit 0 and a NAND2,
+and one NOR2 that decodes the kind for all four bytes.
+
+Layout ECO
+~~~~~~~~~~
+
+``make eco-a1`` and ``make eco-b1`` run two steps on the base stepping's
+routed database:
+
+#. ``flow/eco/symmetric_range.tcl`` maps each cell of the module, inputs
+   first, onto the nearest unused spare of its kind in the output-stage
+   cluster (``spare_out*``), measured from the middle of the pins that it
+   connects to. A spare's inputs leave their tie cell for the change's nets,
+   its output drives a new net, and the D pins of ``llr_data[0]``,
+   ``[8]``, ``[16]`` and ``[24]`` move to the new nets. Every net whose pins
+   changed loses its wiring: the 34 D nets that the change reads, 4 new D
+   nets, 17 nets between its cells and the 17 tie nets whose inputs it
+   lifts, 72 in all. The script writes the mapping table and the cluster
+   cells that are left.
+#. The routing stage reads the edited layout in a session of its own, turns
+   the wiring of every other net into special wires, which the router does
+   not move, routes the 72 nets on Metal2 to Metal5 with the flow's routing
+   settings, and splices only their wiring back into the edited layout.
+   Antenna violations are cured with metal alone. A second session checks
+   the result (no open, router DRC or antenna violation, no held net, cell,
+   pin or grid shape changed) and writes the database, on which the flow's
+   finishing stages write the final database, SPEF and GDS under their own
+   variant.
+
+A plain incremental route moved neighbouring nets, clock nets among them
+(up to 184 held nets on trial changes of 40 and 342 nets on release 1.1's
+layout), which the frozen limits forbid, so the held nets are fixed as
+special wires. Timing repair may only connect spare buffers, delay cells and
+diodes. The change's paths keep positive slack without one, so none is
+connected (the run record of release 1.2's metal-only change).
+
+Each of A1 and B1 has its own sign-off configuration
+(``signoff/narok_irc-a1.toml`` and ``-b1.toml``) with the locked limits, a
+frozen table against the base stepping's routed layout (base layers, pins,
+pin order, outline and clock tree kept, TopMetal1 and TopVia1 held), a goal
+of at most 72 rerouted nets, and the goals of the stepping that it changes.
+Each final netlist is also proved equal to its patched RTL
+(``make eco-equivalence-a1`` and ``-b1``).
+
+Spares left for a next change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes 4 NOR4, 4 NAND4, 5 NOR2, 4 NAND2 and 4 inverters of the
+output-stage cluster's eight groups, so a change of the same size still fits
+there: 4 NOR4, 4 NAND4, 8 each of NOR3, NAND3, AND3 and AND4, 11 NOR2,
+12 NAND2 and 12 inverters are left, with the delay cells, buffers, flip-flops
+and 32 diodes of the cluster untouched. On a trial build of this layout the
+outputs of four cluster spares (an AND4 in groups ``out2`` and ``out4``, an
+inverter in ``out3`` and an AND3 in ``out6``) lay under Metal2 wires of other
+nets, so the router could not reach them with every other net held. The routing stage
+names the blocking net when that happens. A next change should take other
+spares of those kinds, or reroute the named net as part of its change.

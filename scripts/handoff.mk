@@ -1,4 +1,4 @@
-# Hand-off of both steppings to chip integration, included by the Makefile
+# Hand-off of every level to chip integration, included by the Makefile
 # Packages are made from finished files only and rebuild nothing, so a missing input stops the target.
 
 HANDOFF ?= $(BUILD)/handoff
@@ -6,16 +6,26 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
 HANDOFF_PACKAGE := python3 -B scripts/handoff/package.py
 
-.PHONY: handoff handoff-a handoff-b handoff-stepping handoff-check
+.PHONY: handoff handoff-a handoff-b handoff-a1 handoff-b1 handoff-stepping handoff-check
 
 # Stepping B is an ECO on stepping A's routed database, so its pins, supply pins, outline and macros
-# must be stepping A's.
-handoff: handoff-a handoff-b
-	@for table in pins.csv floorplan/supply_pins.csv floorplan/outline.csv floorplan/macros.csv; do \
-	  cmp -s $(HANDOFF)/$(DESIGN)/$$table $(HANDOFF)/$(DESIGN)-b/$$table \
-	    || { echo "handoff: stepping B's $$table differs from stepping A's"; \
-	         diff $(HANDOFF)/$(DESIGN)/$$table $(HANDOFF)/$(DESIGN)-b/$$table | head -10; exit 1; }; \
-	  echo "handoff: $$table of stepping B equals stepping A's"; \
+# must be stepping A's. A1 and B1 change only metal on A's and B's databases, so their LEF must also
+# equal their base stepping's.
+handoff: handoff-a handoff-b handoff-a1 handoff-b1
+	@for pair in $(DESIGN):$(DESIGN)-b $(DESIGN):$(DESIGN)-a1 $(DESIGN)-b:$(DESIGN)-b1; do \
+	  base=$${pair%%:*}; change=$${pair##*:}; \
+	  for table in pins.csv floorplan/supply_pins.csv floorplan/outline.csv floorplan/macros.csv; do \
+	    cmp -s $(HANDOFF)/$$base/$$table $(HANDOFF)/$$change/$$table \
+	      || { echo "handoff: $$change's $$table differs from $$base's"; \
+	           diff $(HANDOFF)/$$base/$$table $(HANDOFF)/$$change/$$table | head -10; exit 1; }; \
+	    echo "handoff: $$table of $$change equals $$base's"; \
+	  done; \
+	done
+	@for pair in $(DESIGN):$(DESIGN)-a1 $(DESIGN)-b:$(DESIGN)-b1; do \
+	  base=$${pair%%:*}; change=$${pair##*:}; \
+	  cmp -s $(HANDOFF)/$$base/$(DESIGN).lef $(HANDOFF)/$$change/$(DESIGN).lef \
+	    || { echo "handoff: $$change's LEF differs from $$base's"; exit 1; }; \
+	  echo "handoff: LEF of $$change equals $$base's"; \
 	done
 
 handoff-a:
@@ -25,6 +35,14 @@ handoff-a:
 handoff-b:
 	@$(MAKE) --no-print-directory handoff-stepping STEP=$(DESIGN)-b STEP_ODB=$(B_RESULTS)/6_final.odb \
 	  STEP_FINAL=$(B_DIR)/final/$(DESIGN) STEP_SYNTH=$(B_SYNTH_NETLIST) STEP_CHECKS=$(B_DIR)/checks
+
+handoff-a1:
+	@$(MAKE) --no-print-directory handoff-stepping STEP=$(DESIGN)-a1 STEP_ODB=$(A1_RESULTS)/6_final.odb \
+	  STEP_FINAL=$(A1_DIR)/final/$(DESIGN) STEP_SYNTH=$(A1_SYNTH_NETLIST) STEP_CHECKS=$(A1_DIR)/checks
+
+handoff-b1:
+	@$(MAKE) --no-print-directory handoff-stepping STEP=$(DESIGN)-b1 STEP_ODB=$(B1_RESULTS)/6_final.odb \
+	  STEP_FINAL=$(B1_DIR)/final/$(DESIGN) STEP_SYNTH=$(B1_SYNTH_NETLIST) STEP_CHECKS=$(B1_DIR)/checks
 
 # One stepping's package
 STEP_OUT = $(HANDOFF)/$(STEP)
@@ -97,7 +115,7 @@ handoff-stepping:
 # New-user check
 # Each stepping's LEF, Liberty and func SDC, and the kit's files, in a fresh session at each corner.
 # Any warning fails it as an error does.
-HANDOFF_STEPS := $(DESIGN) $(DESIGN)-b
+HANDOFF_STEPS := $(DESIGN) $(DESIGN)-b $(DESIGN)-a1 $(DESIGN)-b1
 
 handoff-check:
 	@status=0; \
