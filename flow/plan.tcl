@@ -72,3 +72,8 @@ set plan(spare_clusters) {
 set plan(spare_tie) sg13g2_tielo
 set plan(spare_tie_fanout) 8
 set plan(spare_row_width) 24.0
+
+# Hold into the SRAM inputs: sign-off's extraction reads them at least 0.12 ns below the global
+# route's estimate, so each pin under this slack there gets a delay cell in front of it
+set plan(sram_hold_margin) 0.2
+set plan(sram_hold_cell) sg13g2_dlygate4sd3_1

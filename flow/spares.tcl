@@ -376,6 +376,9 @@ foreach group [$spare_block getGroups] {
   }
 }
 
+# Supply pins of the new cells, by the grid's own connection rules
+global_connect
+
 # The list taken at insertion, against which every later stage is compared
 set list_file [file join $::env(RESULTS_DIR) spares.tsv]
 set channel [open $list_file w]
