@@ -373,6 +373,19 @@ changed-paths:
 	  B1 $(B1_DIR)/final/$(DESIGN).def $(BUILD)/signoff/$(DESIGN)-b1/parasitics" \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/changed_paths.tcl | tee $(BUILD)/checks/changed_paths/run.log
 
+# Masks that the metal-only changes touch, from a layer-by-layer comparison of each base stepping's
+# final GDS with its change's; any layer outside Metal1 to Metal5 and Via1 to Via4 that differs
+# fails it. The tables are committed in runs/.
+PYTHON_EXE ?= python3
+MASK_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+.PHONY: masks
+
+masks:
+	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/$(DESIGN).gds $(A1_DIR)/final/$(DESIGN).gds runs/masks_a1.rst \
+	  --names "stepping A (final/narok_irc.gds)" "stepping A1 (stepping_a1/final/narok_irc.gds)" --allow $(MASK_LAYERS) --threads $(THREADS)
+	$(PYTHON_EXE) scripts/gds_layers.py $(B_DIR)/final/$(DESIGN).gds $(B1_DIR)/final/$(DESIGN).gds runs/masks_b1.rst \
+	  --names "stepping B (stepping_b/final/narok_irc.gds)" "stepping B1 (stepping_b1/final/narok_irc.gds)" --allow $(MASK_LAYERS) --threads $(THREADS)
+
 # The changes' final netlists against their patched RTL
 .PHONY: eco-equivalence-a1 eco-equivalence-b1
 

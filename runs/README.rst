@@ -43,4 +43,14 @@ Record                       Subject
                              layout
 ``release_1_1.rst``          the release run of release 1.1, both steppings, with the
                              hand-off
+``spare_cells.rst``          spare cells in stepping A's base: their placement, the two
+                             faults of the first builds, the checks on every stage
+``metal_eco_1_2.rst``        the metal-only change of steppings A1 and B1: mapping onto
+                             spares, the routing of its nets alone, slack before and after
+``masks_a1.rst``,            layer-by-layer comparison of stepping A's GDS with A1's and
+``masks_b1.rst``             of B's with B1's (written by ``make masks``)
+``signoff_7.rst``            the sign-off run that recorded the figures of release 1.2's
+                             four levels
+``release_1_2.rst``          the release run of release 1.2, four levels, with the
+                             hand-off
 ===========================  ==========================================================

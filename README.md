@@ -153,17 +153,20 @@ placement and routing, simulation and equivalence use the tools that
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; stepping B's bench; model self-test; unit benches; clock gate enables after reset on the RTL; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks |
+| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; stepping B's bench; A1's and B1's benches and their words against A's and B's; model self-test; unit benches; clock gate enables after reset on the RTL; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks with the spares; the spare comparison, and its failure on a moved spare |
 | `make bench`, `make unit` | the twelve testbench runs, compared cycle by cycle with the reference model's traces; the unit benches |
 | `make synth`, `gplace`, `place`, `cts`, `route`, `gds` | the layout flow by stage; a stage reruns when its inputs' content changes |
 | `make views` | early views from the flow's own extraction in `build/views/`; the hand-off is `make handoff` |
 | `make eco`, `make views-b` | stepping B: the patched RTL's synthesis, the layout ECO on stepping A's routed database, its GDS and views in `build/stepping_b/` |
-| `make signoff` | both steppings from a clean checkout to GDS, then `signoff run` for each and the project's own checks (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars and compares them with the record) |
-| `make handoff`, `make handoff-check` | hand-off packages of both steppings in `build/handoff/` from the finished layouts and sign-off runs (rebuilds nothing, and stops on a missing input or on constraints other than the signed-off ones; stepping B's pin order, supply pins, outline and macros must equal A's); the check reads each package's LEF, Liberty and SDC as a new user at every corner against the port budgets |
-| `make checks`, `make checks-b` | the project's own checks on a final layout (part of `make signoff`): scan shift through every chain, four-state simulation, clock gate enables after reset, TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and pin edges |
-| `make gate-loads`, `make power-summary` | each clock gate's enable-1 cycles on the workload run; sign-off's power by cell class and by unit for both steppings |
+| `make eco-a1`, `make eco-b1`, `make views-a1`, `make views-b1` | steppings A1 and B1: the patch applied to copies of A and B, their synthesis, the metal-only ECO on A's and B's routed databases, GDS and views in `build/stepping_a1/` and `build/stepping_b1/` |
+| `make spares-check`, `make spares-fault` | every stage's and level's spare cells against the list taken at insertion; the same check on a copy with one spare moved, which must fail |
+| `make symmetric-difference`, `make changed-paths`, `make masks` | A's and B's expected words against A1's and B1's; slack into the output registers before and after each change; the layer-by-layer comparison of each base stepping's GDS with its change's (writes `runs/masks_a1.rst`, `runs/masks_b1.rst`) |
+| `make signoff` | all four levels from a clean checkout to GDS, then `signoff run` for each and the project's own checks (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars and compares them with the record) |
+| `make handoff`, `make handoff-check` | hand-off packages of all four levels in `build/handoff/` from the finished layouts and sign-off runs (rebuilds nothing, and stops on a missing input or on constraints other than the signed-off ones; B's, A1's and B1's pin order, supply pins, outline and macros must equal their base stepping's, and A1's and B1's LEF too); the check reads each package's LEF, Liberty and SDC as a new user at every corner against the port budgets |
+| `make checks`, `make checks-b`, `make checks-a1`, `make checks-b1` | the project's own checks on a final layout (part of `make signoff`): scan shift through every chain, four-state simulation, clock gate enables after reset, TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and pin edges |
+| `make gate-loads`, `make power-summary` | each clock gate's enable-1 cycles on the workload run; sign-off's power by cell class and by unit for every level, and the spares' share |
 | `make unit-equivalence` | the multiplier units synthesized alone and proved equal to their RTL, for the points that sign-off's rtl check leaves to random cycles |
-| `make drc-extra` | sign-off's DRC with the kit's extra rules on both steppings' final GDS (outside the whole run; rebuilds nothing; about 4 hours at `THREADS=6`, runs/drc_extra.rst) |
+| `make drc-extra` | sign-off's DRC with the kit's extra rules on every level's final GDS (outside the whole run; rebuilds nothing; about 4 hours at `THREADS=6` and up to about 17 GB a level, runs/drc_extra.rst; `DRC_LEVELS` picks levels) |
 | `make mutant-equivalence` | the equivalence check of the surviving mutants against the original RTL (outside CI, about 45 minutes) |
 
 `build/` holds every result. The per-cycle stimulus and expected traces in
@@ -178,10 +181,10 @@ and the solver ROM by `model/solver_program.py`.
 | `tb/`, `tests/` | top-level testbench, unit benches, scan and four-state benches, vectors |
 | `model/` | bit-exact reference model, cycle model at the ports, case generator, solver program |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | layout settings and hooks: outline, pins, macros, power grid, scan, clock tree, channels |
+| `flow/` | layout settings and hooks: outline, pins, macros, power grid, scan, spare cells, clock tree, channels; the ECO scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both steppings, locked limits, pending list |
-| `eco/` | stepping B: the RTL patch, the added logic as its own module, its design file |
+| `signoff/` | sign-off configurations of the four levels, locked limits, pending list |
+| `eco/` | stepping B and steppings A1 and B1: the patches (A1's changes RTL, model and cases together), the added logic as modules of its own, the design files |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool-specific scripts and settings |
