@@ -167,8 +167,9 @@ set routed [catch {tee -variable route_log $route} message]
 puts "ECO: routed in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
 # Pins shut in by held wires
-# A held wire on Metal2 or below over a pin can leave the router no way in. The nets named here can be added to the
-# changed nets, at the cost of rerouting them, or the change can take another spare.
+# A held wire on Metal2 or below over a pin can leave the router no way in. The nets named here
+# can be added to the changed nets, at the cost of rerouting them, or the change can take
+# another spare.
 if {$routed != 0} {
   set blocked {}
   foreach {line pin} [regexp -all -inline {No access point for (\S+) \(} $route_log] {
