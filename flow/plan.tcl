@@ -77,3 +77,6 @@ set plan(spare_row_width) 24.0
 # route's estimate, so each pin under this slack there gets a delay cell in front of it
 set plan(sram_hold_margin) 0.2
 set plan(sram_hold_cell) sg13g2_dlygate4sd3_1
+
+# Buffer between the clk_core pin and the tree's root
+set plan(clock_entry_cell) sg13g2_buf_16

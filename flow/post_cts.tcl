@@ -9,6 +9,24 @@ detailed_placement
 source [file join [file dirname [info script]] units.tcl]
 source [file join [file dirname [info script]] spare_leaves.tcl]
 
+# Drive into the tree's root
+# The builder puts the root buffer at the middle of the sinks, about 1.2 mm east of the clk_core
+# pin, and the port's own driver then reached it at 0.2502 ns at slow, over the clock-path limit
+# of 0.25 ns. A strong buffer next to the pin drives that wire instead.
+global plan
+source [file join [file dirname [info script]] plan.tcl]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set entry_x [expr {[[$block getCoreArea] xMin] / double($micron) + 20.0}]
+set entry_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+set entry [insert_buffer -buffer_cell $plan(clock_entry_cell) -net [get_nets clk_core] \
+  -location [list $entry_x $entry_y] -buffer_name clk_core_entry -net_name clk_core_entry]
+set entry_net [get_nets -of_objects [get_pins -of_objects $entry -filter "direction == output"]]
+[$block findNet [get_full_name $entry_net]] setSigType CLOCK
+puts [format "Clock entry: %s at (%.1f, %.1f) um drives the tree's root" [get_full_name $entry] $entry_x $entry_y]
+detailed_placement
+
 # Port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
