@@ -227,7 +227,7 @@ A1 and B1) were reviewed in the same way before the layout changed.
        3- and 4-input NAND, NOR and AND cells; the change is cut in at the
        output registers' D pins; A1 is built and signed off on the candidate
        stepping A before its base is released.
-     - The A1 ECO's mapping table (21 spares, 7.7 to 17.3 um from the output
+     - The A1 ECO's mapping table (21 spares, 6.7 to 17.3 um from the output
        registers), its sign-off run and the cluster cells left (the run
        record of release 1.2's metal-only change).
    * - R15

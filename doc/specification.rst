@@ -994,6 +994,17 @@ more after global routing with a 30% margin. That pass also buffers the
 nets that the earlier repair left over the fanout limit of eight, and on the
 trial layout it added about 400 buffers (0.3% of cell area).
 
+Hold into the SRAM inputs comes out tighter at sign-off than the flow's
+estimate after global routing shows: on the first layout with spare cells,
+four ``A_BM`` pins of an RE buffer macro read -0.027 ns at slow and -0.010 ns
+at fast, although the hold repair works with a 0.1 ns margin, and 103 of the
+105 endpoints under 0.1 ns at fast were SRAM inputs. These pins have over
+2 ns of setup slack. After global routing, every SRAM input pin under 0.2 ns
+of hold slack therefore gets an ``sg13g2_dlygate4sd3_1`` in front of it, one
+for the pins of a net, held against resizing, and the slew repair that
+follows buffers behind the delay cells where they drive too slowly. Release
+1.2's layout has 262 such cells for 428 pins.
+
 Test
 ~~~~
 

@@ -4,8 +4,8 @@ Metal-only change of release 1.2 (steppings A1 and B1)
 The symmetric LLR range was built from spare cells into the routed databases
 of stepping A and of stepping B, as ``make eco-a1`` and ``make eco-b1`` run it
 (the specification's section on steppings A1 and B1). This record gives the
-runs in the clean clone of commit 0457dd1 that recorded release 1.2's figures
-(``make all THREADS=12``), the trials of the routing method before them, and
+runs in the clean clone of commit cc2fb6e that recorded release 1.2's figures
+(``make all THREADS=8``), the trials of the routing method before them, and
 what is left for a next change.
 
 The change's logic
@@ -25,13 +25,13 @@ distance is from the spare's centre to the nearest output register's centre.
 ==========  =====================  ========  ==============================================  ========
 Delta cell  Spare                  Cell      Function                                        Distance
 ==========  =====================  ========  ==============================================  ========
-_18_        spare_out3_nor4_1_0    NOR4      _01_ = NOR(data_next[1..4])                     14.4 um
+_18_        spare_out3_nor4_1_0    NOR4      _01_ = NOR(data_next[1..4])                     14.7 um
 _19_        spare_out5_nor2_1_0    NOR2      _02_ = NOR(kind_next[0], kind_next[1])          12.7 um
-_20_        spare_out3_nor2_1_0    NOR2      _03_ = NOR(data_next[5], data_next[6])          11.8 um
+_20_        spare_out3_nor2_1_0    NOR2      _03_ = NOR(data_next[5], data_next[6])          11.9 um
 _21_        spare_out7_inv_1_0     INV       _04_ = NOT data_next[0]                         9.9 um
 _22_        spare_out3_nand4_1_0   NAND4     _05_ = NAND(data_next[7], _03_, _02_, _01_)     11.5 um
 _23_        spare_out4_nand2_1_1   NAND2     low_next[0] = NAND(_04_, _05_)                  8.2 um
-_24_        spare_out4_nor4_1_0    NOR4      _06_ = NOR(data_next[9..12])                    7.1 um
+_24_        spare_out4_nor4_1_0    NOR4      _06_ = NOR(data_next[9..12])                    6.7 um
 _25_        spare_out5_nor2_1_1    NOR2      _07_ = NOR(data_next[13], data_next[14])        10.8 um
 _26_        spare_out5_inv_1_1     INV       _08_ = NOT data_next[8]                         9.2 um
 _27_        spare_out5_nand4_1_0   NAND4     _09_ = NAND(data_next[15], _07_, _02_, _06_)    8.6 um
@@ -78,9 +78,9 @@ The last is the ECO's routing stage. Sign-off's frozen check passed on both
 trials with ``nets_rerouted`` 20 of 40 and 342 of 342, and its routing and
 antenna checks passed. In the runs of this record::
 
-  A1: ECO: 72 changed nets, 79971 held nets, routed in 6.933 s
+  A1: ECO: 72 changed nets, 80406 held nets, routed in 7.96 s
       ECO: 72 changed nets routed, no fault, violation or antenna, held nets unchanged
-  B1: ECO: 72 changed nets, 80236 held nets, routed in 6.093 s
+  B1: ECO: 72 changed nets, 80674 held nets, routed in 13.586 s
       ECO: 72 changed nets routed, no fault, violation or antenna, held nets unchanged
 
 A trial change on an earlier build of the spare layout found that the

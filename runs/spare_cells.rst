@@ -9,7 +9,7 @@ Placement
 ---------
 
 ``flow/spares.tcl`` runs in the hook after global placement. On the recorded
-layout (commit 0457dd1, ``make all THREADS=12`` in a clean clone) it placed::
+layout (commit cc2fb6e, ``make all THREADS=8`` in a clean clone) it placed::
 
   Spares: cluster out, 8 groups round 36 registers at (2204.2, 1134.6) um
   Spares: cluster cfg, 4 groups round 183 registers at (1830.4, 1013.5) um
@@ -76,6 +76,6 @@ placed layout, and the check failed as it must::
   FAIL  spares: 1 spares differ from the list in moved.odb
 
 The floorplan and scan check found every group with the plan's cells, each
-input tied in its group, the ``out`` cluster within 24 um of the output
+input tied in its group, the ``out`` cluster within 23 um of the output
 registers, ``cfg`` within 61 um and ``dem`` within 46 um of theirs, and every
 spare flip-flop on ``clk_core``, the core reset and a chain.
