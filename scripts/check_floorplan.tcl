@@ -408,6 +408,7 @@ set grid_groups 0
 set cluster_groups [dict create]
 set spare_cells 0
 set spare_flops 0
+set spares_used 0
 dict for {group members} $spare_groups {
   incr spare_cells [llength $members]
   set counts [dict create]
@@ -426,9 +427,17 @@ dict for {group members} $spare_groups {
     lappend bad_groups "$group holds $counts"
   }
 
-  # Every input but a flip-flop's clock, reset and scan pins on a tie cell of the group, within its fanout
+  # Every input but a flip-flop's clock, reset and scan pins on a tie cell of the group, within its
+  # fanout. A logic spare whose output drives a net is in use by a metal-only change, and its inputs
+  # are the change's.
   foreach inst $members {
     set master [[$inst getMaster] getName]
+    set output [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" ? "NULL" : [$inst getFirstOutput]}]
+    if {[$inst findITerm SCE] eq "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"
+        && $master ne $plan(spare_tie)} {
+      incr spares_used
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE} || [string match *antenna* $master]} {
         continue
@@ -471,7 +480,7 @@ dict for {group members} $spare_groups {
   }
 }
 check [expr {[llength $bad_groups] == 0 && $grid_groups > 0}] \
-  "spare groups: $grid_groups on the grid, [dict size $spare_groups] in all, $spare_cells cells, each with the plan's cells and tied within its fanout [lrange $bad_groups 0 3]"
+  "spare groups: $grid_groups on the grid, [dict size $spare_groups] in all, $spare_cells cells, each with the plan's cells and tied within its fanout, $spares_used in use [lrange $bad_groups 0 3]"
 
 dict for {cluster entry} $cluster_reach {
   lassign $entry count patterns excluded reach
