@@ -80,6 +80,18 @@ if {[info exists ::env(ECO_ROUTE_FINISH)]} {
     exit 1
   }
   file copy -force $result_def $out_def
+
+  # A DEF holds no dont_touch, so the spares and their tie nets are held again for later steps
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_tielo"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
   write_db $out_odb
   puts "ECO: [llength $changed] changed nets routed, no fault, violation or antenna, held nets unchanged"
   exit 0
