@@ -3,15 +3,92 @@ Integration notes
 
 Narok-IRC is delivered as one flat hard block of 2,466.45 x 1,644.30 um in
 IHP SG13G2, with 14 SRAM macros inside, signal pins on all four edges, supply
-pins on TopMetal1 and nothing drawn on TopMetal2. Two steppings are delivered:
-stepping A, and stepping B, which adds the diagonal load as a layout ECO on
-stepping A's routed database. Both have the same outline, pins, macros and
-clock tree, so either one drops into the same place on the chip's floorplan.
+pins on TopMetal1 and nothing drawn on TopMetal2. Four levels are delivered:
+stepping A; stepping B, which adds the diagonal load as a layout ECO on
+stepping A's routed database; and A1 and B1, which give the LLR words a
+symmetric range as a metal-only change of A and of B. All four have the same
+outline, pins, macros and clock tree, so any one drops into the same place on
+the chip's floorplan.
 
-Figures on this page are those of release 1.1. They come from the sign-off
-run that recorded the figures of release 1.1's layout (commit f2b6af0) for both
-steppings (run record "Recorded sign-off run of release 1.1"), and those of release 1.0 from the
-release run of release 1.0 (runs/release_1_0.rst).
+Figures on this page are those of release 1.2. They come from the sign-off
+run that recorded the figures of release 1.2's layout (commit cc2fb6e) for
+all four levels (run record "Recorded sign-off run of release 1.2"), those of
+release 1.1 from the recorded run of release 1.1, and those of release 1.0
+from the release run of release 1.0 (runs/release_1_0.rst). The hand-off
+package and the new-user check below are release 1.1's until release 1.2's
+release run has written them.
+
+Changes against release 1.1
+---------------------------
+
+Release 1.2 puts spare cells into stepping A's base layers and delivers the
+first metal-only change on them, as two more levels: A1 (stepping A with the
+symmetric LLR range) and B1 (stepping B with it). The RTL of stepping A, the
+outline, the pins and their order, the macros and their places are those of
+release 1.1, so the block drops into the same place on the chip's floorplan
+and the chip's pin routing stays. The pin table equals release 1.1's. A1 and
+B1 keep their base stepping's LEF, pins, outline, macros, clock tree and
+grid, and change only Metal1 to Metal5 and their vias.
+
+=======================================  ==========================  ==============================
+Figure                                   Release 1.1                 Release 1.2
+=======================================  ==========================  ==============================
+die, core, pins, macros                  as listed below             the same, pin table equal
+spare cells                              none                        1,824 in 96 groups, 21,192 um2
+SRAM input hold delay cells              none                        262
+``clk_core`` arrival at slow, A and B    2.209 and 2.224 ns          2.668 and 2.672 ns
+``clk_fab`` arrival at slow              0.767 ns                    0.894 ns
+sample input max delay at slow, A        5.109 ns                    5.568 ns
+power at typical, A and B                52.3 and 52.5 mW            56.3 and 56.4 mW
+power at typical, A1 and B1                                          56.3 and 56.4 mW
+of which the spare cells                                             0.59 mW
+mean current on each rail                about 44 mA                 about 47 mA
+static IR drop, VDD and VSS              0.80 and 1.91 mV            0.86 and 1.56 mV
+core scan chains, A and A1               1,334 or 1,335 flops        1,346 or 1,347 flops
+core scan chains, B and B1               1,336 or 1,337 flops        1,348 or 1,349 flops
+cells added by stepping B's ECO          269                         268
+=======================================  ==========================  ==============================
+
+The block now holds 96 groups of spare cells (1,824 cells, 21,192 um2): 80
+on a 200 um grid and clusters of 8, 4 and 4 groups beside the output stage,
+the configuration unit and packet parser, and the demapper (the
+specification's section on spare cells). They are tied off, their outputs
+open, and their 96 flip-flops are clocked, reset and on the scan chains, so
+the core chains are 12 flops longer. The spares draw about 0.59 mW, almost all
+of it the flip-flops' clock pins, and the clock tree that now reaches them at
+the grid points grew by 224 buffers and 0.43 ns of insertion delay, which
+costs about 3.2 mW more. The chip's clock tree must be balanced to the new
+insertion delay, and every port delay in the plain SDC files changes with
+the arrival at its corner, while the budgets stay the same.
+
+Masks of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A1 changes these layers of stepping A's GDS, and B1 the same layers of
+stepping B's, from a layer-by-layer comparison of the two final GDS files of
+each pair (``make masks`` on a build of commit cc2fb6e whose final DEF files
+equal the recorded run's, tables in the run records ``masks_a1`` and
+``masks_b1``):
+
+=================  ========================  ========================
+Layer              A1 against A              B1 against B
+=================  ========================  ========================
+Metal1.drawing     0.0 um2, +21 shapes       0.0 um2, +21 shapes
+Metal2.drawing     124.7 um2, +175 shapes    124.7 um2, +175 shapes
+Via1.drawing       1.8 um2, +21 shapes       1.8 um2, +21 shapes
+Via2.drawing       5.6 um2, +92 shapes       5.6 um2, +92 shapes
+Metal3.drawing     201.2 um2, +215 shapes    201.2 um2, +215 shapes
+Via3.drawing       1.0 um2, +27 shapes       1.0 um2, +27 shapes
+Metal4.drawing     64.7 um2, +43 shapes      64.7 um2, +43 shapes
+=================  ========================  ========================
+
+The area is that of the two layouts' difference (XOR). Every other layer,
+the base layers below Metal1, Metal5, Via4, TopVia1, TopMetal1, every pin
+and text layer and the cell boundaries, is the same shape for shape. A chip
+that has taped out with stepping A or B therefore needs new Via1, Metal2,
+Via2, Metal3, Via3 and Metal4 masks for A1 or B1. Metal1 gains 21 shapes
+that lie inside existing Metal1 (the router's access patches at the spare
+pins), so its merged data is the same.
 
 Changes against release 1.0
 ---------------------------

@@ -160,3 +160,27 @@ Every report of the second run (``drc_extra/NAME/drc/*.lyrdb``, the main
 deck's three and the six parts') holds no item. Part 4 took 3 h 36 min, 56
 minutes less than on release 1.0's GDS, whose die was 4% larger and whose
 run shared the machine with other runs.
+
+Release 1.2
+-----------
+
+Release 1.2 has four levels, and ``make drc-extra`` now covers all four
+(``DRC_LEVELS`` picks some of them). Each level needs up to about 17 GB
+while its six parts run (the largest part's peak was 5.1 GB on release 1.1),
+so two levels side by side beside a sign-off run would come close to the
+machine's 47 GB. The levels were therefore run one after the other, at low
+priority beside the recorded run of release 1.2, from 13:51, in a build of
+commit cc2fb6e whose final DEF files equal the recorded ones::
+
+  make drc-extra DRC_LEVELS=narok_irc:build/final THREADS=6
+
+By the time this record was written, stepping A's main deck and parts 0, 1,
+2, 3 and 5 had finished, each with no marker ("Number of DRC errors for
+maximum rule set: 0" in each part's log, and no item in any report); the
+front-end part took 11,130 s at low priority. The latch-up part (4, LU.c and
+LU.c1), which took 3.6 hours on release 1.1's GDS, was still running, and B,
+A1 and B1 had not started. The run
+stops with the session, so the extra rules are not checked on release 1.2's
+GDS yet. A1 and B1 differ from A and B only in Metal1 to Metal4 and Via1 to
+Via3 (their layer-by-layer comparisons), so the front-end and latch-up parts
+see the same layers on them as on their base steppings.

@@ -88,3 +88,42 @@ outputs of four cluster spares lay under Metal2 wires of held nets, so that
 the router had no way in. The stage stops there and names the blocking net,
 which a change can then reroute as one of its own nets, at one more rerouted
 net. The mapping above uses none of those cells.
+
+Slack of the changed paths
+--------------------------
+
+The change adds three gate levels in front of the D pins of ``llr_data[0]``,
+``[8]``, ``[16]`` and ``[24]``, and loads on the other D nets of the output
+register. Sign-off's timing of the recorded run, worst slack into the output
+registers' D pins:
+
+============================  ===========  ===========  ===========  ===========
+Check                         Stepping A   A1           Stepping B   B1
+============================  ===========  ===========  ===========  ===========
+setup, func, slow             +0.911 ns    +0.166 ns    +0.912 ns    +0.166 ns
+hold, func, fast              +0.151 ns    +0.153 ns    +0.151 ns    +0.153 ns
+============================  ===========  ===========  ===========  ===========
+
+On A1 and B1 the path into ``llr_data[8]`` becomes the worst setup path of
+the block. ``make changed-paths`` times the same pins with the kit's own
+Liberty, as the flow does, on sign-off's parasitics::
+
+  layout         corner check    worst ns  at                                             bit 0 ns
+  A              slow  setup      +0.839  u_demap.u_skid.llr_data[13]$_DFFE_PP0P_/D        +0.862
+  A              fast  hold       +0.209  u_demap.u_skid.llr_tag[0]$_DFFE_PP0P_/D          +0.244
+  A1             slow  setup      +0.075  u_demap.u_skid.llr_data[8]$_DFFE_PP0P_/D         +0.075
+  A1             fast  hold       +0.222  u_demap.u_skid.llr_tag[0]$_DFFE_PP0P_/D          +0.300
+  B              slow  setup      +0.841  u_demap.u_skid.llr_data[13]$_DFFE_PP0P_/D        +0.864
+  B              fast  hold       +0.207  u_demap.u_skid.llr_tag[0]$_DFFE_PP0P_/D          +0.244
+  B1             slow  setup      +0.077  u_demap.u_skid.llr_data[8]$_DFFE_PP0P_/D         +0.077
+  B1             fast  hold       +0.220  u_demap.u_skid.llr_tag[0]$_DFFE_PP0P_/D          +0.301
+
+Both say that the change costs about 0.75 to 0.8 ns at slow on the bytes'
+bit 0 and nothing at fast. The kit's Liberty is slower than the flow
+platform's copy that sign-off reads (the README's open items), so the margin
+left with it is smaller (+0.075 ns on A1, +0.077 ns on B1). No spare buffer or delay cell was
+needed, and none was connected.
+
+The held nets' wires did not change, so every other path keeps its timing:
+the solver loop's +0.388 ns and the hold of the SRAM inputs (+0.041 ns) are
+equal in A and A1.

@@ -40,3 +40,12 @@ record-1.1a,f2b6af0,signoff,0.476,0.00,,0.056,,0,1373601,recorded run of release
 record-1.1b,f2b6af0,signoff,0.472,0.00,,0.057,,0,1377023,recorded run of release 1.1's stepping B: SIGNOFF PASS (30 passed); 269 cells added, none moved; 52.49 mW; proved equal to the patched RTL (runs/signoff_6.rst)
 release-1.1a,3774310,signoff,0.476,0.00,,0.056,,0,1373601,release run of release 1.1's stepping A (layout of f2b6af0): SIGNOFF PASS under the release bars (30 passed); record check equal; own checks pass; hand-off and new-user check pass (runs/release_1_1.rst)
 release-1.1b,3774310,signoff,0.472,0.00,,0.057,,0,1377023,release run of release 1.1's stepping B: SIGNOFF PASS under the release bars (31 passed); 269 cells added, none moved; proved equal to the patched RTL (runs/release_1_1.rst)
+spares-first,0457dd1~,signoff,0.425,0.00,,0.071,,,,first layout with spare cells at 8 threads: sign-off slack, electrical and clocks pass; the spare flip-flops' scan_en still on the port net, and the second stitch's fault in its netlist, which A1's equivalence check found (runs/spare_cells.rst)
+record-1.2-try1a,0457dd1,signoff,,,,-0.027,,0,,first attempt at release 1.2's recorded run (12 threads): stepping A slack fails on 4 RE buffer A_BM pins (hold -0.027 ns at slow; -0.010 ns at fast); all else of A passes (runs/signoff_7.rst)
+sram-hold,e37c465~,signoff,0.450,0.00,,0.066,,,,delay cells on SRAM inputs under 0.2 ns of hold after global routing: slack and electrical pass on A
+record-1.2-try2a,4e95835,signoff,0.450,0.00,,0.066,,0,,second attempt (8 threads): SIGNOFF PASS for A (29 passed); own clock-slew check fails on clkbuf_0_clk_core/A (0.2502 ns at slow); B passed every check it reached before the run was stopped (runs/signoff_7.rst)
+clock-entry,cc2fb6e~,signoff,0.388,0.00,,0.041,,,,buffer next to the clk_core pin: worst clock-tree pin 0.239 ns at slow; slack, electrical and clocks pass on A
+record-1.2a,cc2fb6e,signoff,0.388,0.00,,0.041,,0,1408566,recorded run of release 1.2's stepping A in a clean clone (layout at 8 threads): SIGNOFF PASS (29 passed); 56.25 mW; 62678 synthesized cells; 1824 spare cells; recovery +3.886 ns (runs/signoff_7.rst)
+record-1.2b,cc2fb6e,signoff,0.386,0.00,,0.041,,0,1411923,recorded run of release 1.2's stepping B: SIGNOFF PASS (30 passed); 268 cells added, none moved; 56.40 mW; proved equal to the patched RTL (runs/signoff_7.rst)
+record-1.2a1,cc2fb6e,signoff,0.166,0.00,,0.041,,0,1408566,recorded run of A1 (metal-only change on A): SIGNOFF PASS (30 passed); 21 spares used; 72 nets rerouted; no cell added or moved; 56.26 mW; proved equal to the patched RTL; own floorplan and spare checks failed on used spares and lost dont_touch, both mended (runs/signoff_7.rst)
+record-1.2b1,cc2fb6e,signoff,0.166,0.00,,0.041,,0,1411923,recorded run of B1 (metal-only change on B): SIGNOFF PASS (30 passed); 72 nets rerouted; 56.40 mW; proved equal to the patched RTL; the same two own-check faults as A1 (runs/signoff_7.rst)

@@ -9,10 +9,15 @@ writes max-log LLRs accumulated over repetitions. It is one flat block in IHP
 SG13G2 with 14 SRAM macros, on a 140 MHz core clock, with the memory
 subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
-![Routed layout of release 1.1's stepping A, standard cells coloured by unit (legend on the right), SRAMs outlined, fill left out](doc/layout.png)
+![Routed layout of release 1.2's stepping A, standard cells coloured by unit (legend on the right), SRAMs outlined, spare groups marked, fill left out](doc/layout.png)
 
-**Status: release 1.1, both steppings signed off.** The release section
-below names the runs and the commits that they built.
+**Status: release 1.2 recorded, not yet released.** The recorded run gave
+SIGNOFF PASS at all four levels, but two of the project's own checks failed
+on A1 and B1 through faults of the checks, which are mended and not yet run
+again in a whole run; release 1.2's release run, hand-off and the extra DRC
+rules on its GDS have not run. Release 1.1 is the last release judged under
+the release bars.
+The release section below names the runs and the commits that they built.
 
 ## Releases
 
@@ -20,10 +25,113 @@ below names the runs and the commits that they built.
 |---|---|---|---|---|
 | 1.0 | e4e26ba | 755dcfa (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_0.rst |
 | 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_1.rst |
+| 1.2 (recorded, not yet released) | cc2fb6e; A1's and B1's databases from 0beefdb, with the same DEF | the release run is still to run; the recorded figures are in the commit after 0beefdb | SIGNOFF PASS for `narok_irc`, `narok_irc-b`, `narok_irc-a1` and `narok_irc-b1` in the recorded run | runs/signoff_7.rst |
 
 Each release builds from its own commit: a clean clone of the "layout built
 from" commit and `make all` give its layout, and the layout's inputs do not
-change up to the "judged at" commit.
+change up to the "judged at" commit. Release 1.2's layout is built with
+`make all THREADS=8`, since the layout repeats exactly only at a fixed
+thread count.
+
+## Release 1.2
+
+Release 1.2 puts spare cells into stepping A's base layers and makes the
+first metal-only change with them. Stepping A keeps release 1.1's RTL
+(frozen at 84d3327), outline, pins and macros, and gains 96 groups of spare
+cells placed after global placement: 80 on a 200 um grid and clusters of 8,
+4 and 4 groups beside the output stage, the configuration unit and packet
+parser, and the demapper, 1,824 cells in all, tied off, with their 96
+flip-flops on the clock tree, the reset tree and the scan chains. Stepping B
+is redone on the new stepping A and takes no spare. Steppings A1 and B1 give
+the LLR words a symmetric range (an LLR byte of 0x80 leaves as 0x81), built
+from 21 spares of the output-stage cluster into the routed databases of A
+and of B with only the change's 72 nets routed and every other net held
+(runs/metal_eco_1_2.rst, runs/spare_cells.rst). They change Metal2 to
+Metal4 and Via1 to Via3 of the base stepping's GDS and nothing below Metal1
+(runs/masks_a1.rst, runs/masks_b1.rst).
+
+A clean clone of commit cc2fb6e built the four levels (`make all
+THREADS=8`), and `make signoff THREADS=14 SIGNOFF_ARGS=--record` judged them
+(runs/signoff_7.rst):
+
+    SIGNOFF PASS narok_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every goal passed on every level, and A1 and B1 kept their base stepping's
+cells, places, fill, pins, outline, clock tree, TopMetal1 and TopVia1 with 72
+rerouted nets (at most 72). The project's own checks passed on all four
+layouts except two that were wrong for A1 and B1 and have since been mended:
+the floorplan check required every spare to be tied, though the change uses
+21, and the spare comparison found the spares of A1's and B1's final
+databases without dont_touch, which the routing stage's DEF had dropped
+(runs/signoff_7.rst). The recorded `make signoff` therefore exited 1. The
+equivalence check proved B's, A1's and B1's final netlists equal to their
+patched RTL, and A's and A1's expected words differ in exactly the LLR bytes
+of 0x80 (156 in QPSK and 4,180 in 16QAM subframes over the thirteen cases,
+with 21 responses and 3 status words that keep a 0x80 byte).
+
+The first two attempts at this run stopped on faults that the flow now
+avoids: hold into an RE buffer's mask pins read -0.027 ns at slow, and the
+clock port's wire to the tree's root read 0.2502 ns against the clock-path
+limit of 0.25 ns. Every SRAM input under 0.2 ns of hold at global routing now
+gets a delay cell, and a strong buffer next to the ``clk_core`` pin drives
+the root.
+
+Against release 1.1, stepping A draws 56.25 mW instead of 52.34 mW: the
+spares draw 0.59 mW, almost all in their flip-flops' clock pins, and the
+clock tree that reaches the spare flip-flops at the grid points has 225 more
+buffers, 0.46 ns more insertion delay (the new buffer at the clock pin
+included) and about 3.3 mW more power. The
+96 spare flip-flops were planned at about 3.7 uW each of clock power, which
+the flip-flops alone meet; the tree's growth was not foreseen.
+
+What stays open:
+
+- Release 1.2's release run (`make signoff SIGNOFF_ARGS=--release` in the
+  recorded clone brought to the commit that adds the record), `make
+  handoff` and `make handoff-check` for the four levels have not run, so
+  release 1.2 is recorded but not released. The hand-off machinery for four
+  levels ran once on the recorded build for A, B and A1 (packages of 37 and
+  35 files), not as the release's hand-off.
+- The kit's extra DRC rules on release 1.2's GDS: `make drc-extra` was
+  started beside the recorded run on a build of the same commit; four of
+  stepping A's six parts and its main deck finished with no marker, and the
+  rest and the other three levels had not finished (runs/drc_extra.rst).
+- The recorded run's own floorplan check failed on A1 and B1, because it
+  required every spare to be tied and the change uses 21; the check now
+  counts spares in use (commit 14a200c) and passes on both, but the
+  recorded `make signoff` exited 1 on it.
+- The spare flip-flops cost more than planned: the tree that reaches them at
+  the grid points has 225 more buffers and about 3.3 mW more power, besides
+  their own 0.59 mW. A later release could keep them on leaves near other
+  registers.
+- On a trial build of this layout the outputs of four cluster spares lay
+  under Metal2 wires of other nets, so a change that needs them must reroute
+  that net too (the specification's section on spares left for a next
+  change).
+- The change's path into `llr_data[8]` keeps +0.166 ns at slow in sign-off
+  and +0.075 ns with the kit's Liberty, which the flow uses.
+- Sign-off's rtl check leaves 1,059 of 36,353 compare points on stepping A
+  to 20,000 random cycles, all bits of multiplier pipelines (the averager's
+  update multipliers, the lanes, the pilot unit and the demapper's scaling).
+  The equivalence step proves the final netlist equal to the RTL at every
+  output and macro pin, and each of those modules alone, but a
+  register-by-register proof gives no answer (runs/rtl_check_points.rst).
+- Mutants 99, 101 and 109 of release 1.1's draw survive, as in every level
+  of release 1.2. They are argued unreachable from the block's inputs, with
+  counts over the twelve testbench runs, but not proved; 98 is proved equal
+  (runs/mutants.rst).
+- Sign-off times the cells with the flow platform's copy of the kit's
+  Liberty, while the flow and the hand-off views read the kit's own, which is
+  slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
+- Capture mode (``test_mode`` high, ``scan_en`` low) has no SDC, so the
+  new-user check of the hand-off reads the func mode only.
+- Entries 20 to 31 of the solver's register file are never written by the
+  program, so 384 flops and 12 gates never clock in any run. They stay
+  because the architecture fixes the register file at 32 entries, and
+  closed gates cost them almost no power.
 
 ## Release 1.1
 
@@ -81,67 +189,47 @@ stepping B's ECO on the new layout (runs/stepping_b_eco.rst); the new
 mutant draw (runs/mutants.rst); and the kit's extra DRC rules on both
 steppings' released GDS, run to their end with no marker (runs/drc_extra.rst).
 
-What stays open:
-
-- Sign-off's rtl check leaves 1,059 of 36,353 compare points on stepping A
-  to 20,000 random cycles, all bits of multiplier pipelines (the averager's
-  update multipliers, the lanes, the pilot unit and the demapper's scaling).
-  The equivalence step proves the final netlist equal to the RTL at every
-  output and macro pin, and each of those modules alone, but a
-  register-by-register proof gives no answer (runs/rtl_check_points.rst).
-- Mutants 99, 101 and 109 of release 1.1's draw survive. They are argued
-  unreachable from the block's inputs, with counts over the twelve
-  testbench runs, but not proved; 98 is proved equal (runs/mutants.rst).
-- Sign-off times the cells with the flow platform's copy of the kit's
-  Liberty, while the flow and the hand-off views read the kit's own, which is
-  slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
-- Capture mode (``test_mode`` high, ``scan_en`` low) has no SDC, so the
-  new-user check of the hand-off reads the func mode only.
-- Entries 20 to 31 of the solver's register file are never written by the
-  program, so 384 flops and 12 gates never clock in any run. They stay
-  because the architecture fixes the register file at 32 entries, and
-  closed gates cost them almost no power.
-
 ## Targets
 
-Figures come from the release run of release 1.1 (runs/release_1_1.rst)
-unless the row names another run. Release 1.0's figures stand beside the
-ones that this release set out to change.
+Figures come from the recorded run of release 1.2 (runs/signoff_7.rst)
+unless the row names another run. Release 1.1's figures for stepping A
+stand beside them.
 
-| Target (requirements section 6, release 1.1 goals) | Limit | Stepping A | Stepping B | Release 1.0 (A / B) |
-|---|---|---|---|---|
-| power, typical corner, workload run (release 1.1 goal) | <= 60 mW | 52.34 mW | 52.49 mW | 83.2 / 83.4 mW |
-| synthesized cells (release 1.1 goal, stepping A) | <= 68,000 | 62,678 (61,146 without buffers and ties) | 63,065 (61,511) | 74,233 / 74,468 |
-| outline, die area | 3:2 rectangle, <= 4,226,000 um2 | 2,466.45 x 1,644.30 um, 4,055,584 um2 | frozen | 2,517.48 x 1,678.32 um, 4,225,137 um2 |
-| recovery of the core reset, slow (release 1.1 item: about +2.666 ns) | >= 0 ns | +3.878 ns | +3.864 ns | +0.386 / +0.382 ns |
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.476 ns (solver loop) | +0.472 ns (solver loop) | +0.418 / +0.267 ns |
-| hold, all modes and corners | >= 0 ns | +0.056 ns (fast corner) | +0.057 ns | +0.053 / +0.053 ns |
-| shift mode at 25 MHz, slow | >= 0 ns | +6.957 ns (recovery), +0.295 ns hold | +6.945 ns, +0.297 ns | +3.214 / +3.210 ns |
-| solver loop, final slack | >= 0 ns | +0.476 ns (``middle_im_q``, the worst setup path) | +0.472 ns | +0.418 / +0.419 ns |
-| port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`; new-user check) | met | met |
-| clock-path slew, every tree pin, every corner and mode | <= 0.25 ns (constraints) | 0.225 ns at slow (own check) | 0.229 ns at slow (own check) | 0.222 ns |
-| clock-pin slew at the typical corner | <= 150 ps | 49.9 ps | 56.9 ps | 58.9 / 59.0 ps |
-| clk_core insertion delay and skew, slow | none | 2.209 ns, 0.240 ns | 2.224 ns, 0.244 ns | 2.419 ns, 0.392 ns (A) |
-| accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 | 2,476 |
-| outputs against the reference model | cycle-identical | 12 of 12 runs, every cycle | 12 of 12 runs | 12 of 12 |
-| starting utilization | 52% | 52.0% at placement start (floorplan check) | 52.0% | 51.9% |
-| pin edges | samples west, LLRs east, fabric north to south | met, same bit order (floorplan check) | frozen | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met (sign-off `routing`; 0 TopMetal2 shapes) | met | met |
-| static IR drop | <= 3% per rail | 0.066% VDD, 0.159% VSS | 0.066%, 0.159% | 0.11%, 0.13% |
-| DRC, LVS | clean | clean (main deck); extra rules clean by `make drc-extra` on the same GDS (runs/drc_extra.rst) | clean; extra rules clean | clean |
-| ECO (requirements section 8) | <= 300 instances added or moved | | 269 added, none moved; macros, pins and clock tree unchanged (sign-off `frozen`) | 276 |
-| clock gates | none | 200 (5 unit, 195 bank) | 200 | 5 |
+| Target (requirements section 6, release 1.1 goals, release 1.2 limits) | Limit | Stepping A | Stepping B | A1 | B1 | Release 1.1 A |
+|---|---|---|---|---|---|---|
+| power, typical corner, workload run (release 1.1 goal) | <= 60 mW | 56.25 mW (spares 0.59 mW) | 56.40 mW | 56.26 mW | 56.40 mW | 52.34 mW |
+| synthesized cells (release 1.1 goal) | <= 68,000 | 62,678 | 63,065 | 62,789 | 62,758 | 62,678 |
+| outline, die area | 3:2 rectangle, <= 4,056,000 um2 | 2,466.45 x 1,644.30 um, 4,055,584 um2 | frozen | frozen | frozen | the same |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.388 ns (solver loop) | +0.386 ns | +0.166 ns (the change, `llr_data[8]`) | +0.166 ns (the change) | +0.476 ns |
+| hold, all modes and corners | >= 0 ns | +0.041 ns (fast, RE buffer `A_BM`) | +0.041 ns | +0.041 ns | +0.041 ns | +0.056 ns |
+| recovery of the core reset, slow | >= 0 ns | +3.886 ns | +3.884 ns | +3.886 ns | +3.884 ns | +3.878 ns |
+| shift mode at 25 MHz, slow | >= 0 ns | +7.016 ns (recovery), +0.286 ns hold | +7.015 ns, +0.283 ns | +7.016 ns, +0.286 ns | +7.015 ns, +0.283 ns | +6.957 ns, +0.295 ns |
+| solver loop, final slack | >= 0 ns | +0.388 ns | +0.386 ns | +0.388 ns | +0.386 ns | +0.476 ns |
+| port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`) | met | met | met | met |
+| clock-path slew, every tree pin, every corner and mode | <= 0.25 ns (constraints) | 0.239 ns at slow (own check) | 0.235 ns | 0.239 ns | 0.235 ns | 0.225 ns |
+| clock-pin slew at the typical corner | <= 150 ps | 53.0 ps | 53.4 ps | 53.0 ps | 53.4 ps | 49.9 ps |
+| clk_core insertion delay and skew, slow | none | 2.668 ns, 0.240 ns | 2.672 ns, 0.240 ns | 2.668 ns, 0.240 ns | 2.672 ns, 0.240 ns | 2.209 ns, 0.240 ns |
+| accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 | 2,476 | 2,476 | 2,476 |
+| outputs against the reference model | cycle-identical | 12 of 12 runs | 12 of 12 | 12 of 12 (A1's cases) | 12 of 12 (B1's) | 12 of 12 |
+| starting utilization | 52% | 52.0% at placement start (floorplan check) | 52.0% | 52.0% | 52.0% | 52.0% |
+| pin edges, layers | samples west, LLRs east, fabric north to south; signals Metal1 to Metal5, no TopMetal2 | met (floorplan check, sign-off `routing`, TopMetal2 check) | met | met | met | met |
+| static IR drop | <= 3% per rail | 0.072% VDD, 0.130% VSS | 0.072%, 0.130% | 0.072%, 0.130% | 0.072%, 0.130% | 0.066%, 0.159% |
+| DRC, LVS | clean | clean (main deck; extra rules not finished, runs/drc_extra.rst) | clean | clean | clean | clean, extra rules clean |
+| ECO (requirements section 8) | <= 300 instances added or moved | | 268 added, none moved | | | 269 (B) |
+| metal-only change (release 1.2) | no cell added, moved or resized; base layers, pins, outline, clock tree, TopMetal1 and TopVia1 held; rerouted nets <= 72 | | | none added or moved, all held, 72 nets rerouted (sign-off `frozen`) | none added or moved, all held, 72 nets rerouted | |
+| spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells, 21,192 um2 (floorplan check) | unchanged | 21 in use | 21 in use | none |
 
-The block is flat, so sign-off timing is already flat timing. The figures
-of the release run equal those of the recorded run (runs/signoff_6.rst)
-within the record check's 2%.
+The block is flat, so sign-off timing is already flat timing. Release 1.2's
+release run has not run, so these figures have not yet been compared with
+the record under the release bars.
 
 The requirements estimated about 32,000 cells. The kit has no full adder or
 enable flip-flop, so the first synthesis counted 74,454 cells at LANES = 2,
 and the planned size became the measured count by unit (the specification's
 section on size). Release 1.1's bank gates took most hold multiplexers out,
 and the sign-off size check keeps its locked ceiling of 1.5 x 64,000 =
-96,000 synthesized cells.
+96,000 synthesized cells. The spares are not synthesized cells and do not
+count there.
 
 ## Using it
 
