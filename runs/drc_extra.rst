@@ -179,8 +179,7 @@ By the time this record was written, stepping A's main deck and parts 0, 1,
 maximum rule set: 0" in each part's log, and no item in any report); the
 front-end part took 11,130 s at low priority. The latch-up part (4, LU.c and
 LU.c1), which took 3.6 hours on release 1.1's GDS, was still running, and B,
-A1 and B1 had not started. The run
-stops with the session, so the extra rules are not checked on release 1.2's
-GDS yet. A1 and B1 differ from A and B only in Metal1 to Metal4 and Via1 to
+A1 and B1 had not started. The extra rules are therefore not yet checked
+on release 1.2's GDS. A1 and B1 differ from A and B only in Metal1 to Metal4 and Via1 to
 Via3 (their layer-by-layer comparisons), so the front-end and latch-up parts
 see the same layers on them as on their base steppings.
