@@ -21,11 +21,11 @@ handoff: handoff-a handoff-b handoff-a1 handoff-b1
 	    echo "handoff: $$table of $$change equals $$base's"; \
 	  done; \
 	done
+	@# The abstract writer orders the pins as the database holds them, which a database read from
+	@# DEF changes, so the pins are compared as a set
 	@for pair in $(DESIGN):$(DESIGN)-a1 $(DESIGN)-b:$(DESIGN)-b1; do \
 	  base=$${pair%%:*}; change=$${pair##*:}; \
-	  cmp -s $(HANDOFF)/$$base/$(DESIGN).lef $(HANDOFF)/$$change/$(DESIGN).lef \
-	    || { echo "handoff: $$change's LEF differs from $$base's"; exit 1; }; \
-	  echo "handoff: LEF of $$change equals $$base's"; \
+	  $(HANDOFF_PACKAGE) lef-equal $(HANDOFF)/$$base/$(DESIGN).lef $(HANDOFF)/$$change/$(DESIGN).lef || exit 1; \
 	done
 
 handoff-a:

@@ -147,6 +147,26 @@ def manifest(options):
         writer.writerows(rows)
 
 
+def lef_equal(options):
+    """Fails unless two LEF abstracts hold the same text and the same pins, in any order of pins."""
+    pin = re.compile(r"  PIN (\S+)\n.*?\n  END \1\n", re.S)
+    parts = []
+    for path in (options.base, options.change):
+        if not pathlib.Path(path).is_file():
+            fail(f"{path}: no such LEF")
+        text = open(path).read()
+        pins = sorted(match.group(0) for match in pin.finditer(text))
+        if not pins:
+            fail(f"{path}: no pin")
+        parts.append((pin.sub("", text), pins))
+    if parts[0][0] != parts[1][0]:
+        fail(f"{options.change}: differs from {options.base} outside its pins")
+    if parts[0][1] != parts[1][1]:
+        names = sorted({block.split()[1] for block in set(parts[0][1]) ^ set(parts[1][1])})
+        fail(f"{options.change}: pins differ from {options.base}: {' '.join(names[:10])}")
+    print(f"{options.change}: {len(parts[0][1])} pins and the rest equal to {options.base}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -171,6 +191,10 @@ def main():
     command.add_argument("out")
     command.add_argument("--count", type=int, default=9)
     command.set_defaults(run=scan)
+    command = commands.add_parser("lef-equal")
+    command.add_argument("base")
+    command.add_argument("change")
+    command.set_defaults(run=lef_equal)
     command = commands.add_parser("manifest")
     command.add_argument("folder")
     command.add_argument("out")
