@@ -490,7 +490,8 @@ drc-extra:
 	@pids=""; \
 	for level in $(DRC_LEVELS); do \
 	  name=$${level%%:*}; \
-	  signoff run $(DRC_EXTRA)/$$name.toml -D out=$(BUILD) --only drc --out $(DRC_EXTRA)/$$name -j $(THREADS) -v \
+	  vars=""; test $$name = $(DESIGN) && vars="-D out=$(BUILD)"; \
+	  signoff run $(DRC_EXTRA)/$$name.toml $$vars --only drc --out $(DRC_EXTRA)/$$name -j $(THREADS) -v \
 	    > $(DRC_EXTRA)/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; \
