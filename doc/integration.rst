@@ -15,8 +15,9 @@ run that recorded the figures of release 1.2's layout (commit cc2fb6e) for
 all four levels (run record "Recorded sign-off run of release 1.2"), those of
 release 1.1 from the recorded run of release 1.1, and those of release 1.0
 from the release run of release 1.0 (runs/release_1_0.rst). The hand-off
-package and the new-user check below are release 1.1's until release 1.2's
-release run has written them.
+packages and the new-user check below are those of release 1.2's release
+run (run record "Release 1.2 run"), which judged the same layouts and
+measured every recorded figure again, equal.
 
 Changes against release 1.1
 ---------------------------
@@ -47,7 +48,14 @@ static IR drop, VDD and VSS              0.80 and 1.91 mV            0.86 and 1.
 core scan chains, A and A1               1,334 or 1,335 flops        1,346 or 1,347 flops
 core scan chains, B and B1               1,336 or 1,337 flops        1,348 or 1,349 flops
 cells added by stepping B's ECO          269                         268
+``llr_ready`` setup at slow, A and B     +1.047 and +1.052 ns        +0.914 and +0.914 ns
+``llr_ready`` setup at slow, A1 and B1                               +0.197 and +0.196 ns
 =======================================  ==========================  ==============================
+
+In A1 and B1, ``llr_ready`` selects the output register's next word and the
+change's gates stand between that selection and the register, so the port
+keeps 0.72 ns less setup margin than in its base stepping. It still meets
+its budget at every corner, and the budget is unchanged.
 
 The block now holds 96 groups of spare cells (1,824 cells, 21,192 um2): 80
 on a 200 um grid and clusters of 8, 4 and 4 groups beside the output stage,
@@ -145,8 +153,9 @@ the block draws less, and it is still far below the specification's 3%.
 Hand-off package
 ----------------
 
-``make handoff`` writes one folder for each stepping, ``build/handoff/narok_irc``
-and ``build/handoff/narok_irc-b``. It copies and converts the finished layout
+``make handoff`` writes one folder for each level, ``build/handoff/narok_irc``,
+``build/handoff/narok_irc-b``, ``build/handoff/narok_irc-a1`` and
+``build/handoff/narok_irc-b1``. It copies and converts the finished layout
 and the results of that stepping's sign-off run, and rebuilds nothing. If the
 final database, the sign-off report or one of the sign-off run's parasitics
 files is missing, it stops and names the file. It also stops when the
@@ -194,8 +203,12 @@ stepping and corner it starts a fresh timing session with only the kit's
 files and the package's LEF, Liberty and func SDC, instantiates the block in a
 wrapper top with every port on a top port, applies the SDC at the top and
 checks every port path against the budgets below. Any warning fails it. In
-release 1.1's release run it passed all six sessions without a warning. The
-tightest port paths were ``llr_ready`` in setup (+1.047 ns at slow in
+release 1.2's release run it passed all twelve sessions (four levels, three
+corners) without a warning. The tightest port paths were ``llr_ready`` in
+setup (+0.914 ns at slow in A and B, +0.197 and +0.196 ns in A1 and B1) and
+the fabric inputs in hold (+0.110 ns at fast in all four). In release 1.1's
+release run it passed all six sessions of its two steppings; the tightest
+port paths were ``llr_ready`` in setup (+1.047 ns at slow in
 stepping A, +1.052 ns in stepping B) and ``fab_in_data`` in hold (+0.103 ns
 at fast in both), against +0.881 ns and +0.110 ns in release 1.0 (run
 records of release 1.1's release run and of the hand-off check).
@@ -398,15 +411,36 @@ Stepping B
 ----------
 
 Stepping B's netlist, GDS, DEF, SPEF and Liberty differ from stepping A's:
-269 cells were added by the ECO and none moved. Its LEF, pin order, supply
-pins, outline and macros are stepping A's, and ``make handoff`` stops if they
-are not. Its mean ``clk_core`` arrival is up to 15 ps later than stepping A's
-and its ``clk_fab`` arrival the same to the picosecond, so its SDC files
-differ from stepping A's only in the ``clk_core`` numbers. Each core scan
-chain holds two more flops.
+268 cells were added by the ECO and none moved, and it takes no spare cell.
+Its LEF, pin order, supply pins, outline and macros are stepping A's, and
+``make handoff`` stops if they are not. Its mean ``clk_core`` arrival is 1 to
+4 ps later than stepping A's (2.672 against 2.668 ns at slow) and its
+``clk_fab`` arrival the same to the picosecond, so its SDC files differ from
+stepping A's only in the ``clk_core`` numbers. Each core scan chain holds
+two more flops.
 
 The register DIAG_LOAD at address 0x06 works only in stepping B. In stepping A
 a write to it is ignored and flagged as an error, and it reads as zero; in
 stepping B it holds the diagonal load, and at zero, its reset value, the
 block behaves as stepping A (Narok-IRC interface, Stepping B). Software that
 writes 0x06 must therefore know the stepping.
+
+Steppings A1 and B1
+-------------------
+
+A1 and B1 are the metal-only change of the LLR range on stepping A's and on
+stepping B's routed layout (Narok-IRC interface, Steppings A1 and B1). They
+use 21 spare cells of the output-stage cluster and reroute 72 nets; no cell
+is added, moved or resized. Their LEF lists the same 464 pins as their base
+stepping's and is otherwise equal to it, and their pin order, supply pins,
+outline, macros and clock tree are their base stepping's (``make handoff``
+compares the first four, sign-off's ``frozen`` check the clock tree). Their SDC files equal their base stepping's file for
+file, since the clock tree is unchanged. Their netlists, GDS, DEF, SPEF and
+Liberty differ, ``narok_irc.synth.v`` in their packages is the synthesis of
+the patched RTL, and the equivalence check proves the final netlist equal to
+the patched RTL. In A1's Liberty views against A's, the ``llr_ready`` setup arcs
+grow by up to 0.72 ns at slow and 0.26 ns at fast, the ``llr_data``
+clock-to-output arcs by at most 24 ps, and the other pins' arcs by less (a
+comparison of the release packages' views, pin by pin). No register changes, so
+software needs to know the stepping only to expect 0x81 where A and B send
+0x80 in an LLR byte.

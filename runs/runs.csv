@@ -49,3 +49,7 @@ record-1.2a,cc2fb6e,signoff,0.388,0.00,,0.041,,0,1408566,recorded run of release
 record-1.2b,cc2fb6e,signoff,0.386,0.00,,0.041,,0,1411923,recorded run of release 1.2's stepping B: SIGNOFF PASS (30 passed); 268 cells added, none moved; 56.40 mW; proved equal to the patched RTL (runs/signoff_7.rst)
 record-1.2a1,cc2fb6e,signoff,0.166,0.00,,0.041,,0,1408566,recorded run of A1 (metal-only change on A): SIGNOFF PASS (30 passed); 21 spares used; 72 nets rerouted; no cell added or moved; 56.26 mW; proved equal to the patched RTL; own floorplan and spare checks failed on used spares and lost dont_touch, both mended (runs/signoff_7.rst)
 record-1.2b1,cc2fb6e,signoff,0.166,0.00,,0.041,,0,1411923,recorded run of B1 (metal-only change on B): SIGNOFF PASS (30 passed); 72 nets rerouted; 56.40 mW; proved equal to the patched RTL; the same two own-check faults as A1 (runs/signoff_7.rst)
+release-1.2a,1b75fae,signoff,0.388,0.00,,0.041,,0,1408566,release run of release 1.2's stepping A (layout of cc2fb6e): SIGNOFF PASS under the release bars (30 passed); every figure equal to the record; own checks pass; hand-off and new-user check pass (runs/release_1_2.rst)
+release-1.2b,1b75fae,signoff,0.386,0.00,,0.041,,0,1411923,release run of release 1.2's stepping B: SIGNOFF PASS under the release bars (31 passed); 268 cells added, none moved; proved equal to the patched RTL (runs/release_1_2.rst)
+release-1.2a1,1b75fae,signoff,0.166,0.00,,0.041,,0,1408566,release run of A1: SIGNOFF PASS under the release bars (31 passed); 72 nets rerouted; own floorplan and spare checks pass with 21 spares in use; proved equal to the patched RTL; llr_ready setup +0.197 ns at slow in the new-user check (runs/release_1_2.rst)
+release-1.2b1,1b75fae,signoff,0.166,0.00,,0.041,,0,1411923,release run of B1: SIGNOFF PASS under the release bars (31 passed); 72 nets rerouted; own checks pass; proved equal to the patched RTL (runs/release_1_2.rst)

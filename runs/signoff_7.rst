@@ -124,7 +124,8 @@ dont_touch, so the flag was lost on every spare. The stage now sets it again
 on the spares and their tie nets before it writes the database (commit
 0beefdb). A1 and B1 rebuilt with it gave the same final DEF files as the
 recorded ones, and the comparison passed on both. So the recorded ``make signoff`` exited 1 on these
-two own checks, and on nothing else.
+two own checks, and on nothing else. Both passed on all four levels in the
+whole release run of release 1.2 (runs/release_1_2.rst).
 
 The rest passed on every level: the scan shift simulation through all nine
 chains (4,105 cycles for A and A1, 4,111 for B and B1), the four-state

@@ -11,12 +11,11 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
 ![Routed layout of release 1.2's stepping A, standard cells coloured by unit (legend on the right), SRAMs outlined, spare groups marked, fill left out](doc/layout.png)
 
-**Status: release 1.2 recorded, not yet released.** The recorded run gave
-SIGNOFF PASS at all four levels, but two of the project's own checks failed
-on A1 and B1 through faults of the checks, which are mended and not yet run
-again in a whole run; release 1.2's release run, hand-off and the extra DRC
-rules on its GDS have not run. Release 1.1 is the last release judged under
-the release bars.
+**Status: release 1.2 released under the release bars, extra DRC rules
+still running.** Its release run gave SIGNOFF PASS at all four levels with
+every own check passing, and its four hand-off packages passed the new-user
+check. The kit's extra DRC rules, which no release run of this size
+includes, have not yet finished on its GDS (see what stays open).
 The release section below names the runs and the commits that they built.
 
 ## Releases
@@ -25,7 +24,7 @@ The release section below names the runs and the commits that they built.
 |---|---|---|---|---|
 | 1.0 | e4e26ba | 755dcfa (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_0.rst |
 | 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_1.rst |
-| 1.2 (recorded, not yet released) | cc2fb6e; A1's and B1's databases from 0beefdb, with the same DEF | the release run is still to run; the recorded figures are in the commit after 0beefdb | SIGNOFF PASS for `narok_irc`, `narok_irc-b`, `narok_irc-a1` and `narok_irc-b1` in the recorded run | runs/signoff_7.rst |
+| 1.2 | cc2fb6e; A1's and B1's routing stage from 0beefdb, to the same DEF | 1b75fae (adds the recorded figures and the mended own checks) | SIGNOFF PASS for `narok_irc`, `narok_irc-b`, `narok_irc-a1` and `narok_irc-b1` under the release bars | runs/release_1_2.rst, runs/signoff_7.rst |
 
 Each release builds from its own commit: a clean clone of the "layout built
 from" commit and `make all` give its layout, and the layout's inputs do not
@@ -72,7 +71,23 @@ patched RTL, and A's and A1's expected words differ in exactly the LLR bytes
 of 0x80 (156 in QPSK and 4,180 in 16QAM subframes over the thirteen cases,
 with 21 responses and 3 status words that keep a 0x80 byte).
 
-The first two attempts at this run stopped on faults that the flow now
+The release run, in the same clone brought to commit 1b75fae, rebuilt only
+A1's and B1's routing stage (to the same DEF), and `make signoff THREADS=9
+SIGNOFF_ARGS=--release`, `make handoff` and `make handoff-check` all exited
+0 (runs/release_1_2.rst):
+
+    SIGNOFF PASS narok_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-a1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-b1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure that sign-off prints equals the recorded run's, every own check
+passed on all four layouts, and the new-user check read the four packages at
+every corner without a warning. In A1 and B1 the `llr_ready` port keeps
++0.197 ns of setup at slow against +0.914 ns in A, because the change's
+gates stand between the word select and the output register.
+
+The first two attempts at the recorded run stopped on faults that the flow now
 avoids: hold into an RE buffer's mask pins read -0.027 ns at slow, and the
 clock port's wire to the tree's root read 0.2502 ns against the clock-path
 limit of 0.25 ns. Every SRAM input under 0.2 ns of hold at global routing now
@@ -89,20 +104,11 @@ the flip-flops alone meet; the tree's growth was not foreseen.
 
 What stays open:
 
-- Release 1.2's release run (`make signoff SIGNOFF_ARGS=--release` in the
-  recorded clone brought to the commit that adds the record), `make
-  handoff` and `make handoff-check` for the four levels have not run, so
-  release 1.2 is recorded but not released. The hand-off machinery for four
-  levels ran once on the recorded build for A, B and A1 (packages of 37 and
-  35 files), not as the release's hand-off.
-- The kit's extra DRC rules on release 1.2's GDS: `make drc-extra` was
-  started beside the recorded run on a build of the same commit; four of
-  stepping A's six parts and its main deck finished with no marker, and the
-  rest and the other three levels had not finished (runs/drc_extra.rst).
-- The recorded run's own floorplan check failed on A1 and B1, because it
-  required every spare to be tied and the change uses 21; the check now
-  counts spares in use (commit 14a200c) and passes on both, but the
-  recorded `make signoff` exited 1 on it.
+- The kit's extra DRC rules on release 1.2's GDS: `make drc-extra` runs on
+  the four levels' released GDS files (runs/drc_extra.rst). Each level's
+  latch-up part runs for about four and a half hours on one core; the
+  record there says which parts have finished and with what result. Until
+  all have, the extra rules are not checked on release 1.2.
 - The spare flip-flops cost more than planned: the tree that reaches them at
   the grid points has 225 more buffers and about 3.3 mW more power, besides
   their own 0.59 mW. A later release could keep them on leaves near other
@@ -220,8 +226,8 @@ stand beside them.
 | spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells, 21,192 um2 (floorplan check) | unchanged | 21 in use | 21 in use | none |
 
 The block is flat, so sign-off timing is already flat timing. Release 1.2's
-release run has not run, so these figures have not yet been compared with
-the record under the release bars.
+release run measured every figure again under the release bars and found
+each equal to the record (runs/release_1_2.rst).
 
 The requirements estimated about 32,000 cells. The kit has no full adder or
 enable flip-flop, so the first synthesis counted 74,454 cells at LANES = 2,
