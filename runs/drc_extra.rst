@@ -91,8 +91,10 @@ What was not checked
 --------------------
 
 Every part of the kit's extra rules has run to its end on both steppings'
-GDS of release 1.0's release layout and of release 1.1's (below), with no
-marker, so ``signoff/pending`` stays empty. Density was not checked in
+GDS of release 1.0's release layout and of release 1.1's, and on steppings
+A and B of release 1.2 (below), with no marker, so ``signoff/pending`` stays
+empty. On release 1.2's A1 and B1 the front-end and latch-up parts had not
+yet ended when this was written (below). Density was not checked in
 these runs, as in the release runs (``[decks] density`` is not set), and the
 kit's SRAMs are black boxes. A new layout needs ``make drc-extra`` again,
 for about four hours.
@@ -165,21 +167,77 @@ Release 1.2
 -----------
 
 Release 1.2 has four levels, and ``make drc-extra`` now covers all four
-(``DRC_LEVELS`` picks some of them). Each level needs up to about 17 GB
-while its six parts run (the largest part's peak was 5.1 GB on release 1.1),
-so two levels side by side beside a sign-off run would come close to the
-machine's 47 GB. The levels were therefore run one after the other, at low
-priority beside the recorded run of release 1.2, from 13:51, in a build of
-commit cc2fb6e whose final DEF files equal the recorded ones::
+(``DRC_LEVELS`` picks some of them). Each level needs up to about 13 GB
+while three of its parts run (the largest part's peak was 5.1 GB on release
+1.1, and each level's sign-off process holds about 3.6 GB more).
 
-  make drc-extra DRC_LEVELS=narok_irc:build/final THREADS=6
+A first run from 13:51, ``make drc-extra DRC_LEVELS=narok_irc:build/final
+THREADS=6`` on a build of commit cc2fb6e whose final DEF files equal the
+recorded ones, finished stepping A's main deck and parts 0, 1, 2, 3 and 5
+with no marker; its latch-up part (4) was still running when the machine's
+runs were stopped, and it gave no verdict.
 
-By the time this record was written, stepping A's main deck and parts 0, 1,
-2, 3 and 5 had finished, each with no marker ("Number of DRC errors for
-maximum rule set: 0" in each part's log, and no item in any report); the
-front-end part took 11,130 s at low priority. The latch-up part (4, LU.c and
-LU.c1), which took 3.6 hours on release 1.1's GDS, was still running, and B,
-A1 and B1 had not started. The extra rules are therefore not yet checked
-on release 1.2's GDS. A1 and B1 differ from A and B only in Metal1 to Metal4 and Via1 to
-Via3 (their layer-by-layer comparisons), so the front-end and latch-up parts
-see the same layers on them as on their base steppings.
+The runs below are on the release run's own build folder (the clean clone
+of cc2fb6e brought to 1b75fae), so they read the GDS files that the release
+run signed off and the hand-off packages hold (SHA-256 74060fdb... for
+stepping A, 982e6dd8... for B, a239c211... for A1 and 81d61021... for B1).
+Stepping A's ran from 17:50 beside the release run, at low priority::
+
+  make drc-extra DRC_LEVELS="narok_irc:build/final narok_irc-b:build/stepping_b/final" THREADS=3
+
+Sign-off stopped stepping B's half of it at once with ``SIGNOFF ERROR: -D
+out: [vars] has no such entry``: the target gave ``-D out`` to every level,
+and only stepping A's configuration has that entry. The target now gives it
+to stepping A alone (commit 87531d9), and B, A1 and B1 ran from that
+commit's Makefile on the same build folder, each with three threads::
+
+  make drc-extra BUILD=<release build> DRC_LEVELS=narok_irc-b:<release build>/stepping_b/final THREADS=3
+
+B's first start used two threads, with which sign-off ran the extra rules
+as one process; it was stopped after 50 minutes and started again at 19:10
+with three, with which the rules run in their six parts. A1 started at
+20:43 and B1 at 20:46, after the release run and the hand-off.
+
+Stepping A ended with sign-off's ``drc`` check passing, all rules of the
+main deck and of the extra rules included::
+
+   PASS  drc          3 of 3 items passed, 13209 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../drc_extra/narok_irc/drc
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+   SIGNOFF PARTIAL narok_irc (not signed off): 1 passed; not run: ...
+
+Each part's time, from its command file to the end of its log, and the
+kit's count of markers in the log ("Number of DRC errors for maximum rule
+set"); every report (``drc_extra/NAME/drc/*.lyrdb``) of a finished part
+holds no item:
+
+=========================================  ======================  ======================  ======================  ======================
+Part (rules)                               Stepping A              Stepping B              A1                      B1
+=========================================  ======================  ======================  ======================  ======================
+0 (front end, 194 rules)                   0 markers, 9,541 s      0 markers, 9,171 s      running at 23:05        running at 23:05
+1 (LU.a)                                   0 markers, 1,331 s      0 markers, 1,312 s      0 markers, 1,308 s      0 markers, 1,312 s
+2 (LU.d)                                   0 markers, 1,535 s      0 markers, 1,600 s      0 markers, 1,472 s      0 markers, 1,453 s
+3 (LU.d1)                                  0 markers, 1,459 s      0 markers, 1,438 s      0 markers, 1,461 s      0 markers, 1,493 s
+4 (LU.c, LU.c1)                            0 markers, 12,645 s     0 markers, 12,615 s     running at 23:05        running at 23:05
+5 (metal and via extras, fill)             0 markers, 922 s        0 markers, 969 s        0 markers, 926 s        0 markers, 965 s
+main deck, run again beside them           no marker               no marker               no marker               no marker
+=========================================  ======================  ======================  ======================  ======================
+
+Stepping B ended the same way, with ``PASS  drc  3 of 3 items passed,
+13190 s`` and ``drc_violations=0``. Both runs noted the kit's SRAMs as black
+boxes, not checked inside, and that density was not checked, as in every run
+of this block. So the extra rules pass on both of release 1.2's base
+steppings, whose base layers the metal-only change keeps.
+
+On A1 and B1, the main deck and parts 1, 2, 3 and 5 had finished with no
+marker when this was written; part 5 holds the extra metal and via rules,
+for the layers that the change redraws.
+Parts 0 and 4 were still running; they check the front-end layers and
+latch-up, which A1 and B1 share with A and B shape for shape (their
+layer-by-layer comparisons), but that is an argument, not a run, and the
+extra rules stand unchecked on A1 and B1 until sign-off's check has ended on
+them.
