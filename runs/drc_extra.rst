@@ -93,8 +93,8 @@ What was not checked
 Every part of the kit's extra rules has run to its end on both steppings'
 GDS of release 1.0's release layout and of release 1.1's, and on steppings
 A and B of release 1.2 (below), with no marker, so ``signoff/pending`` stays
-empty. On release 1.2's A1 and B1 the front-end and latch-up parts had not
-yet ended when this was written (below). Density was not checked in
+empty. On release 1.2's A1 and B1 the latch-up part (4) had not yet ended
+when this was written (below). Density was not checked in
 these runs, as in the release runs (``[decks] density`` is not set), and the
 kit's SRAMs are black boxes. A new layout needs ``make drc-extra`` again,
 for about four hours.
@@ -218,11 +218,11 @@ holds no item:
 =========================================  ======================  ======================  ======================  ======================
 Part (rules)                               Stepping A              Stepping B              A1                      B1
 =========================================  ======================  ======================  ======================  ======================
-0 (front end, 194 rules)                   0 markers, 9,541 s      0 markers, 9,171 s      running at 23:05        running at 23:05
+0 (front end, 194 rules)                   0 markers, 9,541 s      0 markers, 9,171 s      0 markers, 9,798 s      0 markers, 9,576 s
 1 (LU.a)                                   0 markers, 1,331 s      0 markers, 1,312 s      0 markers, 1,308 s      0 markers, 1,312 s
 2 (LU.d)                                   0 markers, 1,535 s      0 markers, 1,600 s      0 markers, 1,472 s      0 markers, 1,453 s
 3 (LU.d1)                                  0 markers, 1,459 s      0 markers, 1,438 s      0 markers, 1,461 s      0 markers, 1,493 s
-4 (LU.c, LU.c1)                            0 markers, 12,645 s     0 markers, 12,615 s     running at 23:05        running at 23:05
+4 (LU.c, LU.c1)                            0 markers, 12,645 s     0 markers, 12,615 s     running at 00:50        running at 00:50
 5 (metal and via extras, fill)             0 markers, 922 s        0 markers, 969 s        0 markers, 926 s        0 markers, 965 s
 main deck, run again beside them           no marker               no marker               no marker               no marker
 =========================================  ======================  ======================  ======================  ======================
@@ -233,11 +233,11 @@ boxes, not checked inside, and that density was not checked, as in every run
 of this block. So the extra rules pass on both of release 1.2's base
 steppings, whose base layers the metal-only change keeps.
 
-On A1 and B1, the main deck and parts 1, 2, 3 and 5 had finished with no
-marker when this was written; part 5 holds the extra metal and via rules,
-for the layers that the change redraws.
-Parts 0 and 4 were still running; they check the front-end layers and
-latch-up, which A1 and B1 share with A and B shape for shape (their
-layer-by-layer comparisons), but that is an argument, not a run, and the
-extra rules stand unchecked on A1 and B1 until sign-off's check has ended on
-them.
+On A1 and B1, the main deck and parts 0, 1, 2, 3 and 5 had finished with
+no marker when this was written; part 5 holds the extra metal and via
+rules, for the layers that the change redraws. Part 4 (latch-up) was still
+running at 00:50, after almost four hours on one core on each. It checks
+layers that A1 and B1 share with A and B shape for shape (their
+layer-by-layer comparisons), where it passed, but that is an argument, not
+a run, and the extra rules stand unchecked on A1 and B1 until sign-off's
+check has ended on them.

@@ -15,8 +15,8 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 gave SIGNOFF PASS at all four levels with every own check passing, and its
 four hand-off packages passed the new-user check. The kit's extra DRC rules,
 which no release run of this size includes, pass on steppings A and B; on A1
-and B1 their front-end and latch-up parts have not yet ended (see what stays
-open).
+and B1 all but their latch-up part (4) have ended with no marker (see what
+stays open).
 The release section below names the runs and the commits that they built.
 
 ## Releases
@@ -108,9 +108,9 @@ What stays open:
 - The kit's extra DRC rules on A1's and B1's released GDS: sign-off's drc
   check with the extra rules passed on stepping A and on stepping B (0
   markers in all six parts and the main deck). On A1 and B1 the main deck
-  and parts 1, 2, 3 and 5, the metal and via extras among them, have ended
-  with no marker; parts 0 (front end) and 4 (latch-up), about three and
-  three and a half hours on one core, were still running when this was
+  and parts 0 to 3 and 5, the metal and via extras among them, have ended
+  with no marker; part 4 (latch-up), which took three and a half hours on
+  one core on A and B, was still running after almost four when this was
   written (runs/drc_extra.rst).
 - The spare flip-flops cost more than planned: the tree that reaches them at
   the grid points has 225 more buffers and about 3.3 mW more power, besides
@@ -223,7 +223,7 @@ stand beside them.
 | starting utilization | 52% | 52.0% at placement start (floorplan check) | 52.0% | 52.0% | 52.0% | 52.0% |
 | pin edges, layers | samples west, LLRs east, fabric north to south; signals Metal1 to Metal5, no TopMetal2 | met (floorplan check, sign-off `routing`, TopMetal2 check) | met | met | met | met |
 | static IR drop | <= 3% per rail | 0.072% VDD, 0.130% VSS | 0.072%, 0.130% | 0.072%, 0.130% | 0.072%, 0.130% | 0.066%, 0.159% |
-| DRC, LVS | clean | clean, extra rules clean (runs/drc_extra.rst) | clean, extra rules clean | clean; extra rules: main deck and parts 1, 2, 3, 5 clean, parts 0 and 4 running | the same as A1 | clean, extra rules clean |
+| DRC, LVS | clean | clean, extra rules clean (runs/drc_extra.rst) | clean, extra rules clean | clean; extra rules: main deck and parts 0 to 3 and 5 clean, part 4 not ended | the same as A1 | clean, extra rules clean |
 | ECO (requirements section 8) | <= 300 instances added or moved | | 268 added, none moved | | | 269 (B) |
 | metal-only change (release 1.2) | no cell added, moved or resized; base layers, pins, outline, clock tree, TopMetal1 and TopVia1 held; rerouted nets <= 72 | | | none added or moved, all held, 72 nets rerouted (sign-off `frozen`) | none added or moved, all held, 72 nets rerouted | |
 | spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells, 21,192 um2 (floorplan check) | unchanged | 21 in use | 21 in use | none |
