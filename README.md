@@ -14,9 +14,8 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 **Status: release 1.2 released under the release bars.** Its release run
 gave SIGNOFF PASS at all four levels with every own check passing, and its
 four hand-off packages passed the new-user check. The kit's extra DRC rules,
-which no release run of this size includes, pass on steppings A and B; on A1
-and B1 all but their latch-up part (4) have ended with no marker (see what
-stays open).
+which no release run of this size includes, pass on all four levels' GDS
+(runs/drc_extra.rst).
 The release section below names the runs and the commits that they built.
 
 ## Releases
@@ -105,13 +104,6 @@ the flip-flops alone meet; the tree's growth was not foreseen.
 
 What stays open:
 
-- The kit's extra DRC rules on A1's and B1's released GDS: sign-off's drc
-  check with the extra rules passed on stepping A and on stepping B (0
-  markers in all six parts and the main deck). On A1 and B1 the main deck
-  and parts 0 to 3 and 5, the metal and via extras among them, have ended
-  with no marker; part 4 (latch-up), which took three and a half hours on
-  one core on A and B, was still running after almost four when this was
-  written (runs/drc_extra.rst).
 - The spare flip-flops cost more than planned: the tree that reaches them at
   the grid points has 225 more buffers and about 3.3 mW more power, besides
   their own 0.59 mW. A later release could keep them on leaves near other
@@ -223,7 +215,7 @@ stand beside them.
 | starting utilization | 52% | 52.0% at placement start (floorplan check) | 52.0% | 52.0% | 52.0% | 52.0% |
 | pin edges, layers | samples west, LLRs east, fabric north to south; signals Metal1 to Metal5, no TopMetal2 | met (floorplan check, sign-off `routing`, TopMetal2 check) | met | met | met | met |
 | static IR drop | <= 3% per rail | 0.072% VDD, 0.130% VSS | 0.072%, 0.130% | 0.072%, 0.130% | 0.072%, 0.130% | 0.066%, 0.159% |
-| DRC, LVS | clean | clean, extra rules clean (runs/drc_extra.rst) | clean, extra rules clean | clean; extra rules: main deck and parts 0 to 3 and 5 clean, part 4 not ended | the same as A1 | clean, extra rules clean |
+| DRC, LVS | clean | clean, extra rules clean (runs/drc_extra.rst) | clean, extra rules clean | clean, extra rules clean | clean, extra rules clean | clean, extra rules clean |
 | ECO (requirements section 8) | <= 300 instances added or moved | | 268 added, none moved | | | 269 (B) |
 | metal-only change (release 1.2) | no cell added, moved or resized; base layers, pins, outline, clock tree, TopMetal1 and TopVia1 held; rerouted nets <= 72 | | | none added or moved, all held, 72 nets rerouted (sign-off `frozen`) | none added or moved, all held, 72 nets rerouted | |
 | spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells, 21,192 um2 (floorplan check) | unchanged | 21 in use | 21 in use | none |
@@ -263,7 +255,7 @@ placement and routing, simulation and equivalence use the tools that
 | `make checks`, `make checks-b`, `make checks-a1`, `make checks-b1` | the project's own checks on a final layout (part of `make signoff`): scan shift through every chain, four-state simulation, clock gate enables after reset, TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and pin edges |
 | `make gate-loads`, `make power-summary` | each clock gate's enable-1 cycles on the workload run; sign-off's power by cell class and by unit for every level, and the spares' share |
 | `make unit-equivalence` | the multiplier units synthesized alone and proved equal to their RTL, for the points that sign-off's rtl check leaves to random cycles |
-| `make drc-extra` | sign-off's DRC with the kit's extra rules on every level's final GDS (outside the whole run; rebuilds nothing; about 4 hours at `THREADS=6` and up to about 17 GB a level, runs/drc_extra.rst; `DRC_LEVELS` picks levels) |
+| `make drc-extra` | sign-off's DRC with the kit's extra rules on every level's final GDS (outside the whole run; rebuilds nothing; about 4 hours a level at `THREADS=3` or more, up to about 13 GB a level at 3 and 17 GB at 6; with fewer than 3 threads sign-off runs the extra rules as one process, for much longer; runs/drc_extra.rst; `DRC_LEVELS` picks levels) |
 | `make mutant-equivalence` | the equivalence check of the surviving mutants against the original RTL (outside CI, about 45 minutes) |
 
 `build/` holds every result. The per-cycle stimulus and expected traces in
