@@ -503,6 +503,12 @@ drc-extra:
 bench:
 	bash tests/bench.sh
 
+# The testbench on the extra cases, once their files match their generator
+.PHONY: bench-extra
+bench-extra:
+	python3 -B model/gen_extra_cases.py --check
+	BENCH_EXTRA=1 BENCH_BUILD=$(BUILD)/bench_extra bash tests/bench.sh
+
 # Enable-1 cycles of every clock gate on the workload run, for the clock-gating table
 gate-loads:
 	THREADS=$(THREADS) bash scripts/gate_loads.sh $(BUILD)/gate_loads
@@ -563,6 +569,7 @@ ci:
 	step "steppings A1 and B1: patch, sign-off lock, design and bench, and their words against A's and B's" $(MAKE) --no-print-directory ci-steppings-1 || true; \
 	step "reference model self-test" python3 model/test_model.py || true; \
 	step "unit benches" $(MAKE) --no-print-directory unit || true; \
+	step "testbench on the cases outside the sign-off runs" $(MAKE) --no-print-directory bench-extra || true; \
 	step "clock gate enables known after reset, RTL" bash scripts/gate_enables_sim.sh "" $(CI_DIR)/gate_enables_rtl || true; \
 	if step "flow through global placement" $(MAKE) --no-print-directory gplace; then \
 	  step "placement checks" $(MAKE) --no-print-directory ci-placed-checks || true; \

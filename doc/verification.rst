@@ -262,6 +262,25 @@ The pauses in ``groups`` and ``backpressure`` are placed by input position
 and idle cycles. The generator fixes the cycles where they fall, and the
 trace checks that the block agrees.
 
+One more case, ``drop_stall``, runs outside the twelve sign-off runs
+(``make bench-extra``, in CI), because the sign-off bench allows twelve runs
+at most. ``model/gen_extra_cases.py`` writes it into ``tests/cases``. A
+subframe of 900 data REs (10 pilots and 150 data REs in every RB) is read
+out with its group, the next subframe sends only its first RE, and the
+first RE of a complete subframe of 720 data REs truncates it at once, with
+``llr_ready`` low in 60% of cycles. The third subframe's first combined RE
+then waits at the lanes' output while the dropped subframe's drop event
+heads the demapper's queue, and the generator fails unless that happens.
+The third subframe must read out all 720 positions with its last flag on
+position 719, and its status word must count 720 data REs.
+
+The demapper's unit bench has the same sequence with the events and
+combined REs driven directly: a subframe's REs are offered as soon as its
+open event is queued, and ``llr_ready`` is low in 60% and then 30% of
+cycles. It checks each subframe's word count, every position's value
+against the model and against the read-out before (a stale word), the last
+flag and the status word.
+
 Port checks
 -----------
 
@@ -421,6 +440,8 @@ early close and a dropped last repetition, accumulation with the high-water
 mark and 8-bit saturation, packets and counters, a core reset, the restart
 flag of a dropped first repetition, stepping B's register, and LLR signs on
 an ideal channel. For the cycle model it checks the release of a core reset,
+the demapper's words when a dropped subframe's events meet the next
+subframe's first combined RE,
 the latency of a read and of a polled write to the port, the words against
 the untimed model with and without gaps and back-pressure and across a
 reset, the same words at four lanes as at two, and the fabric stages. It

@@ -911,10 +911,10 @@ class Demap:
 
     def signals(self, s):
         event = s.event
-        ready = self.state == D_IDLE or (self.state == D_WAIT and event is not None
-                                         and event[0] == EVT_DROP and self.accept_open)
+        wait_drop = self.state == D_WAIT and event is not None and event[0] == EVT_DROP
+        ready = self.state == D_IDLE or (wait_drop and self.accept_open)
         s.event_pop = event is not None and ready
-        s.cmb_ready = self.accept_open and self.spare is None
+        s.cmb_ready = self.accept_open and not wait_drop and self.spare is None
         if self.state == D_STATUS:
             s.stream = (TAG_STATUS, self.status_word())
         elif self.queue:

@@ -413,6 +413,80 @@ def test_cycle_lanes_parameter():
         raise AssertionError("LANES = 5 accepted")
 
 
+def test_cycle_demap_drop_between_subframes():
+    # Subframe B's first RE waits at the demapper's input through A's read-out, and C's open and
+    # drop are taken meanwhile. All three are single repetitions (REPETITION 0x7).
+    rng = np.random.default_rng(24)
+    desc = model.Descriptor({**model.RESET_VALUES, model.REG_MODE: 1, model.REG_GROUP: 0x3C})
+    gain, exp = 3000, 1
+    values = {}
+    subframes = []
+    for count in (40, 30):
+        res = []
+        for position in range(count):
+            # B's word differs from A's at every position, so that a word left from A is seen
+            while True:
+                re, im = (int(v) for v in rng.integers(-(1 << 20), 1 << 20, size=2))
+                word = model.llr_word(re, im, gain, exp, desc.mod16, desc.llr_scale)
+                if values.get(position) != word:
+                    break
+            values[position] = word
+            res.append(((False, True, position, gain, exp, (re, im)), word))
+        subframes.append(res)
+
+    expected = []
+    for seq, res in ((0, subframes[0]), (1, None), (2, subframes[1])):
+        if res is None:
+            expected.append((irc_cycle.TAG_STATUS, model.status_word(0, 1, 0, 0, 1, 0, 1, 0x3C, seq)))
+            continue
+        expected += [(irc_cycle.TAG_LLR | (4 if p == len(res) - 1 else 0), word) for p, (_, word) in enumerate(res)]
+        expected.append((irc_cycle.TAG_STATUS, model.status_word(len(res), 0, 1, 0, 1, 1, 1, 0x3C, seq)))
+
+    # The lanes offer a subframe's REs as soon as its open is queued
+    end = (True, True, 0, 0, 0, None)
+    beats = [(0, beat) for beat, _ in subframes[0]] + [(0, end)] + [(2, beat) for beat, _ in subframes[1]] + [(2, end)]
+    first_b = beats[len(subframes[0]) + 1][1]
+    later = [(irc_cycle.EVT_OPEN, 1, desc), (irc_cycle.EVT_DROP, 1, desc), (irc_cycle.EVT_OPEN, 2, desc)]
+    events = [(irc_cycle.EVT_OPEN, 0, desc)]
+    opens = 1
+    ends = 0
+    demap = irc_cycle.Demap()
+    output = irc_cycle.Output()
+    s = irc_cycle.Signals()
+    s.response = None
+    words = []
+    waited_readout = 0
+    met_drop = 0
+    for cycle in range(2000):
+        if ends == 1 and later:
+            event = later.pop(0)
+            events.append(event)
+            opens += event[0] == irc_cycle.EVT_OPEN
+        llr_ready = rng.random() >= 0.6
+        s.event = events[0] if events else None
+        s.cmb = beats[0][1] if beats and beats[0][0] < opens else None
+        demap.signals(s)
+        output.signals(s)
+        s.gate_demap = demap.enabled()
+        if s.cmb is first_b:
+            waited_readout += demap.state == irc_cycle.D_READOUT
+            met_drop += s.event_pop and s.event[0] == irc_cycle.EVT_DROP
+        if output.out is not None and llr_ready:
+            words.append(output.out)
+        demap.update(s)
+        output.update(s, llr_ready)
+        if s.event_pop:
+            events.pop(0)
+        if s.cmb is not None and s.cmb_ready:
+            beats.pop(0)
+            ends += s.cmb[0]
+
+    assert waited_readout and met_drop, "B's first RE met neither A's read-out nor C's drop"
+    counts = [data & 0x3FF for tag, data in words if tag == irc_cycle.TAG_STATUS]
+    assert counts == [40, 0, 30], f"status counts {counts}, expected [40, 0, 30]"
+    assert words == expected
+
+
 def test_fabric_pipe():
     pipe = irc_cycle.FabricPipe()
     resets = {3, 4, 9}

@@ -71,6 +71,8 @@ module irc_demap
   logic [7:0] sf_scale;
   logic [7:0] seq;
   logic       accept_open;
+  logic       wait_drop;
+  logic       calc_open;
   logic [9:0] re_count;
   logic       start_group;
   logic       early;
@@ -138,7 +140,12 @@ module irc_demap
   );
 
   // Events are taken in IDLE, and a drop also while its subframe is awaited
-  assign evt_ready = (state == IDLE) | ((state == WAIT) & (evt_kind == EVT_DROP) & accept_open);
+  assign wait_drop = (state == WAIT) & evt_valid & (evt_kind == EVT_DROP);
+  assign evt_ready = (state == IDLE) | (wait_drop & accept_open);
+
+  // A dropped subframe sends no RE, so an RE offered while its drop is at
+  // the head belongs to the next subframe and must wait for that one's open
+  assign calc_open = accept_open & ~wait_drop;
   assign early = group_open & (evt_desc.rep_first | (evt_desc.group != group_id));
   assign count_new = (start_group || re_count > high_water) ? re_count : high_water;
   assign cmb_fire = cmb_valid & cmb_ready;
@@ -312,7 +319,7 @@ module irc_demap
     .clk(gated_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .in_open(accept_open),
+    .in_open(calc_open),
     .in_valid(cmb_valid),
     .in_ready(cmb_ready),
     .in_end(cmb_end),

@@ -2,7 +2,7 @@
 # Build the top-level testbench once and run every case, or only the cases named as arguments
 set -u
 cd "$(dirname "$0")/.."
-work=build/bench
+work=${BENCH_BUILD:-build/bench}
 mkdir -p "$work"
 
 # One run per case, seed fixed per run
@@ -20,6 +20,13 @@ runs=(
   "+test=gate_idle +seed=11"
   "+test=backpressure +seed=12"
 )
+
+# Cases outside the sign-off runs, written by model/gen_extra_cases.py
+if [ -n "${BENCH_EXTRA:-}" ]; then
+  runs=(
+    "+test=drop_stall +seed=1"
+  )
+fi
 if [ $# -gt 0 ]; then
   picked=()
   for name in "$@"; do
@@ -28,6 +35,10 @@ if [ $# -gt 0 ]; then
     done
   done
   runs=("${picked[@]}")
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no case to run"
+  exit 1
 fi
 period_ns=7.142
 

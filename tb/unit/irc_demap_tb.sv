@@ -82,6 +82,19 @@ module irc_demap_tb;
   int  cycle = 0;
   int  low_left = 0;
 
+  // Drop case, selected by +drop=FILE, with llr_ready low in +low=PERCENT of cycles
+  string       drop_vectors = "";
+  bit          drop_case = 1'b0;
+  int          low_percent = 60;
+  event_t      event_queue [$];
+  int          opens_queued = 0;
+  int          ends_taken = 0;
+  bit          cmb_first = 1'b0;
+  word_t       captured [$];
+  int          first_waits = 0;
+  int          drops_met = 0;
+  int          drops_taking = 0;
+
   always #5 clk = ~clk;
 
   irc_demap u_dut (
@@ -111,11 +124,14 @@ module irc_demap_tb;
     .llr_tag(llr_tag)
   );
 
-  // Output back-pressure: free running until the first read-out is measured,
-  // then random with long stretches low
+  // Output back-pressure: low in a fixed share of cycles in the drop case,
+  // otherwise free running until the first read-out is measured, then random
+  // with long stretches low
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    if (free_run) begin
+    if (drop_case) begin
+      llr_ready <= ($urandom_range(0, 99) >= low_percent);
+    end else if (free_run) begin
       llr_ready <= 1'b1;
     end else if (hold_low) begin
       llr_ready <= 1'b0;
@@ -148,7 +164,7 @@ module irc_demap_tb;
       end
     end
 
-    if (rst_n && llr_valid && llr_ready) begin
+    if (rst_n && !drop_case && llr_valid && llr_ready) begin
       if (llr_tag[1:0] == OUT_RESPONSE) begin
         if (expect_responses.size() == 0) begin
           $display("ERROR: unexpected response %h", llr_data);
@@ -218,6 +234,24 @@ module irc_demap_tb;
               dropped_words <= dropped_words + 1;
             end
           end
+        end
+      end
+    end
+  end
+
+  // Drop case: words as they leave, and the hazard as seen at the inputs
+  always_ff @(posedge clk) begin
+    if (drop_case && rst_n) begin
+      if (llr_valid && llr_ready) begin
+        captured.push_back('{data: llr_data, tag: llr_tag});
+      end
+      if (cmb_valid && cmb_first && llr_valid && llr_tag[1:0] == OUT_LLR) begin
+        first_waits <= first_waits + 1;
+      end
+      if (evt_valid && evt_ready && evt_kind == EVT_DROP && cmb_valid) begin
+        drops_met <= drops_met + 1;
+        if (cmb_ready) begin
+          drops_taking <= drops_taking + 1;
         end
       end
     end
@@ -357,7 +391,7 @@ module irc_demap_tb;
     end
   endtask
 
-  initial begin
+  task automatic run_random();
     int fd;
     int watchdog;
     void'($urandom(SEED));
@@ -419,6 +453,232 @@ module irc_demap_tb;
     end
     $display("PASS");
     $finish;
+  endtask
+
+  // Ingest side of the event queue. The first open goes in at once, the rest
+  // one a cycle from up to 300 cycles after the first end marker is taken.
+  task automatic push_events();
+    foreach (events[i]) begin
+      if (i == 1) begin
+        while (ends_taken == 0) begin
+          next_edge();
+        end
+        repeat ($urandom_range(0, 300)) next_edge();
+      end
+      while (event_queue.size() == 4) begin
+        next_edge();
+      end
+      event_queue.push_back(events[i]);
+      if (!events[i].is_drop) begin
+        opens_queued++;
+      end
+      next_edge();
+    end
+  endtask
+
+  task automatic offer_events();
+    int taken = 0;
+    while (taken < events.size()) begin
+      if (event_queue.size() == 0) begin
+        evt_valid = 1'b0;
+      end else begin
+        evt_valid = 1'b1;
+        evt_kind = event_queue[0].is_drop ? EVT_DROP : EVT_OPEN;
+        evt_seq = event_queue[0].seq;
+        evt_desc = event_queue[0].desc;
+        @(negedge clk);
+        if (evt_ready) begin
+          void'(event_queue.pop_front());
+          taken++;
+        end
+      end
+      next_edge();
+    end
+    evt_valid = 1'b0;
+  endtask
+
+  // The lanes offer a subframe's REs as soon as its open is queued, so its
+  // first RE can wait through the read-out of the subframe before
+  task automatic offer_queued_beats();
+    foreach (beats[i]) begin
+      bit first;
+      first = (i == 0) ? 1'b1 : (beats[i].sf != beats[i - 1].sf);
+      while (opens_queued <= beats[i].sf) begin
+        next_edge();
+      end
+      if (!first && $urandom_range(0, 9) == 0) begin
+        repeat ($urandom_range(1, 6)) next_edge();
+      end
+      cmb_valid = 1'b1;
+      cmb_first = first;
+      cmb_end = beats[i].is_end;
+      cmb_re = beats[i].re;
+      cmb_im = beats[i].im;
+      cmb_pos = beats[i].pos;
+      cmb_gain = beats[i].gain;
+      cmb_exp = beats[i].exp;
+      forever begin
+        @(negedge clk);
+        if (cmb_ready) begin
+          break;
+        end
+      end
+      next_edge();
+      cmb_valid = 1'b0;
+      cmb_first = 1'b0;
+      cmb_re = $urandom;
+      cmb_pos = 10'($urandom);
+      if (beats[i].is_end) begin
+        ends_taken++;
+      end
+    end
+  endtask
+
+  // Read-outs and status words are compared subframe by subframe. The vectors
+  // give every position a word other than the previous read-out's, so a word
+  // equal to that one was never written.
+  task automatic check_drop_case(ref word_t expected [$]);
+    int e = 0;
+    int g = 0;
+    logic [31:0] previous [$];
+    while (e < expected.size()) begin
+      word_t want [$];
+      word_t have [$];
+      word_t want_status;
+      word_t have_status;
+      bit    have_ended = 1'b0;
+      int    stale = 0;
+      int    wrong = 0;
+
+      while (e < expected.size() - 1 && expected[e].tag[1:0] != OUT_STATUS) begin
+        want.push_back(expected[e]);
+        e++;
+      end
+      want_status = expected[e];
+      e++;
+      while (g < captured.size() && !have_ended) begin
+        if (captured[g].tag[1:0] == OUT_STATUS) begin
+          have_status = captured[g];
+          have_ended = 1'b1;
+        end else begin
+          have.push_back(captured[g]);
+        end
+        g++;
+      end
+
+      // Read-out
+      if (have.size() != want.size()) begin
+        $display("ERROR: sequence %0d: %0d read-out words, expected %0d", want_status.data[31:24], have.size(),
+                 want.size());
+        errors++;
+      end
+      foreach (have[p]) begin
+        if (have[p].tag[1:0] != OUT_LLR) begin
+          $display("ERROR: sequence %0d: word %0d has tag %b", want_status.data[31:24], p, have[p].tag);
+          errors++;
+        end else if (have[p].tag[2] != (p == want.size() - 1)) begin
+          $display("ERROR: sequence %0d: word %0d %s the last flag", want_status.data[31:24], p,
+                   have[p].tag[2] ? "carries" : "lacks");
+          errors++;
+        end
+        if (p < want.size() && have[p].data !== want[p].data) begin
+          if (p < previous.size() && have[p].data === previous[p]) begin
+            stale++;
+            if (stale <= 4) begin
+              $display("ERROR: sequence %0d: position %0d is stale, %h left from the read-out before",
+                       want_status.data[31:24], p, have[p].data);
+            end
+          end else begin
+            wrong++;
+            if (wrong <= 4) begin
+              $display("ERROR: sequence %0d: position %0d is %h, expected %h", want_status.data[31:24], p,
+                       have[p].data, want[p].data);
+            end
+          end
+        end
+      end
+      errors += stale + wrong;
+
+      // Status word
+      if (!have_ended) begin
+        $display("ERROR: sequence %0d: no status word", want_status.data[31:24]);
+        errors++;
+      end else if (have_status.data !== want_status.data || have_status.tag !== want_status.tag) begin
+        $display("ERROR: sequence %0d: status %h (count %0d), expected %h (count %0d)", want_status.data[31:24],
+                 have_status.data, have_status.data[9:0], want_status.data, want_status.data[9:0]);
+        errors++;
+      end
+      $display("sequence %0d: %0d of %0d read-out words, %0d stale, %0d wrong, status %h", want_status.data[31:24],
+               have.size(), want.size(), stale, wrong, have_ended ? have_status.data : 32'hx);
+
+      if (have.size() != 0) begin
+        previous.delete();
+        foreach (have[p]) begin
+          previous.push_back(have[p].data);
+        end
+      end
+    end
+    if (g < captured.size()) begin
+      $display("ERROR: %0d words after the last status word", captured.size() - g);
+      errors++;
+    end
+  endtask
+
+  task automatic run_drop();
+    int fd;
+    int watchdog;
+    word_t expected [$];
+    void'($urandom(SEED));
+    fd = $fopen(drop_vectors, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", drop_vectors);
+    end
+    read_vectors(fd);
+    $fclose(fd);
+    expected = expect_stream;
+    expect_stream.delete();
+    repeat (4) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    next_edge();
+
+    fork
+      push_events();
+      offer_events();
+      offer_queued_beats();
+    join
+
+    // A lost word leaves the stream short, so the wait ends on the watchdog
+    watchdog = 0;
+    while (captured.size() < expected.size() && watchdog < 20000) begin
+      next_edge();
+      watchdog++;
+    end
+    repeat (100) next_edge();
+
+    check_drop_case(expected);
+    if (first_waits == 0 || drops_met == 0) begin
+      $display("ERROR: hazard not reached: %0d cycles of a first RE waiting on a read-out, %0d drops met by an RE",
+               first_waits, drops_met);
+      errors++;
+    end
+    $display("demap drop case: llr_ready low %0d%%, a first RE waiting %0d cycles on a read-out, %0d drops met by an RE, %0d taking it, %0d errors",
+             low_percent, first_waits, drops_met, drops_taking, errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL");
+    end
+    $display("PASS");
+    $finish;
+  endtask
+
+  initial begin
+    drop_case = $value$plusargs("drop=%s", drop_vectors);
+    void'($value$plusargs("low=%d", low_percent));
+    if (drop_case) begin
+      run_drop();
+    end else begin
+      run_random();
+    end
   end
 
   // Hang guard

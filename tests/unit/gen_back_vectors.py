@@ -215,9 +215,9 @@ class DemapModel:
             self.high_water = high_water
 
 
-def desc_word(first, last, group, mod16, scale):
+def desc_word(first, last, group, mod16, scale, restart=0):
     # desc_t packing: diag_load, llr_scale, alpha, group, cov_restart, rep_last, rep_first, mod16
-    return (int(mod16) | int(first) << 1 | int(last) << 2 | 0 << 3 | group << 4
+    return (int(mod16) | int(first) << 1 | int(last) << 2 | int(restart) << 3 | group << 4
             | 0xC0 << 12 | scale << 20)
 
 
@@ -279,11 +279,61 @@ def gen_demap(rng, out):
     out.append("FINISH")
 
 
+def table_with_total(rng, total):
+    counts = [[0] * NUM_RB for _ in range(NUM_SYM)]
+    for _ in range(total):
+        s, b = rng.choice([(s, b) for s in range(NUM_SYM) for b in range(NUM_RB) if counts[s][b] < 12])
+        counts[s][b] += 1
+    return counts
+
+
+def gen_demap_drop(rng, out):
+    """Subframe A, then C dropped by B's first RE, then B, all single repetitions (REPETITION 0x7)."""
+    model_out = []
+    model = DemapModel(model_out)
+    group = rng.randint(0, 0xFF)
+    mod16 = rng.random() < 0.5
+    scale = rng.randint(0x40, 0xFF)
+    desc = (1, 1, group, mod16, scale)
+    seq = rng.randint(0, 0xFF)
+    previous = {}
+    for index, (total, dropped) in enumerate(((900, False), (0, True), (rng.randint(700, 900), False))):
+        seq_byte = (seq + index) & 0xFF
+        out.append("EV OPEN %d %s" % (seq_byte, hex_word(desc_word(1, 1, group, mod16, scale, 1), 36)))
+        if dropped:
+            out.append("EV DROP")
+            model.subframe(desc, seq_byte, [], True)
+            continue
+        counts = table_with_total(rng, total)
+        per_rb = walk_positions(counts, table_starts(counts))
+        res = []
+        for b in range(NUM_RB):
+            gain = rng.randint(0, 0x7FFF)
+            exponent = rng.choice([0, 1, 2, 3])
+            for position in per_rb[b]:
+                # B's word at every position differs from A's, so that a stale word is seen
+                while True:
+                    x = rng.randint(-(1 << 20), 1 << 20)
+                    y = rng.randint(-(1 << 20), 1 << 20)
+                    word = pack_llr(llrs(x, y, gain, exponent, mod16, scale))
+                    if previous.get(position) != word:
+                        break
+                previous[position] = word
+                res.append((position, x, y, gain, exponent))
+                out.append("RE %d %s %s %d %s %d" % (index, hex_word(x, 32), hex_word(y, 32), position,
+                                                     hex_word(gain, 16), exponent))
+        out.append("END %d" % index)
+        model.subframe(desc, seq_byte, res, False)
+    out += model_out
+    out.append("FINISH")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--combine", help="combiner vector file")
     parser.add_argument("--demap", help="demapper vector file")
+    parser.add_argument("--demap-drop", help="demapper vector file of a subframe dropped between two")
     args = parser.parse_args()
     if args.combine:
         lines = []
@@ -294,6 +344,11 @@ def main():
         lines = []
         gen_demap(random.Random(args.seed), lines)
         with open(args.demap, "w") as f:
+            f.write("\n".join(lines) + "\n")
+    if args.demap_drop:
+        lines = []
+        gen_demap_drop(random.Random(args.seed), lines)
+        with open(args.demap_drop, "w") as f:
             f.write("\n".join(lines) + "\n")
 
 
