@@ -99,52 +99,98 @@ proc source_net {net} {
 }
 
 # The accepted-packet strobe
-# Stepping A's netlist keeps no net of that name. It is the one input that the logic in front of
+# Stepping A's netlist keeps no net of that name. It is the one source that the logic in front of
 # write_pulse and of respond_issue shares, and it must enter both as a term that forces the
-# register to 0, so that the net is the strobe's complement.
-proc input_nets {net} {
-  set driver [driver_of $net]
-  set inst [$driver getInst]
+# register to 0. Synthesis may reach the gates through inverters, so chains of buffers and
+# inverters are followed with their polarity, and the net taken is the strobe's complement.
+proc is_buffer_or_inverter {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
+}
+
+# Nets from a net back through buffers and inverters, each with its inversion against the first
+proc chain_of {net} {
+  set chain [list [list $net 0]]
+  set parity 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]]} {
+      return $chain
+    }
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [pin_net [$driver getInst] A]
+    lappend chain [list $net $parity]
+  }
+}
+
+# The gate in front of a register's D, its output's inversion, and each input's chain
+proc input_chains {net} {
+  set chain [chain_of $net]
+  lassign [lindex $chain end] gate_net out_parity
+  set inst [[driver_of $gate_net] getInst]
   set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set inputs [[$iterm getMTerm] getName] [source_net [$iterm getNet]]
+      dict set inputs [[$iterm getMTerm] getName] [chain_of [$iterm getNet]]
     }
   }
-  return [list $inst $inputs]
+  return [list $inst $out_parity $inputs]
 }
 
-proc kills_output {inst pin inputs} {
+# Whether a pin at this value holds the register's D at 0 for every value of the other inputs
+proc forces_zero {inst out_parity pin value inputs} {
   set others [lsearch -all -inline -not [dict keys $inputs] $pin]
   set count [llength $others]
   for {set code 0} {$code < (1 << $count)} {incr code} {
-    set values [list $pin 1]
+    set values [list $pin $value]
     for {set bit 0} {$bit < $count} {incr bit} {
       lappend values [lindex $others $bit] [expr {($code >> $bit) & 1}]
     }
-    if {[cell_value [$inst getMaster] $values]} {
+    if {[cell_value [$inst getMaster] $values] != $out_parity} {
       return 0
     }
   }
   return 1
 }
 
-lassign [input_nets [d_net u_ingest.u_parser.write_pulse]] write_gate write_inputs
-lassign [input_nets [d_net u_ingest.u_parser.respond_issue]] respond_gate respond_inputs
-set shared {}
-dict for {pin net} $write_inputs {
-  dict for {other_pin other_net} $respond_inputs {
-    if {$net eq $other_net} {
-      lappend shared [list $pin $other_pin $net]
+lassign [input_chains [d_net u_ingest.u_parser.write_pulse]] write_gate write_parity write_inputs
+lassign [input_chains [d_net u_ingest.u_parser.respond_issue]] respond_gate respond_parity respond_inputs
+set candidates {}
+dict for {write_pin write_chain} $write_inputs {
+  lassign [lindex $write_chain end] source write_source_parity
+  dict for {respond_pin respond_chain} $respond_inputs {
+    lassign [lindex $respond_chain end] other respond_source_parity
+    if {$source ne $other} {
+      continue
+    }
+    # Source values that hold both registers at 0
+    foreach value {0 1} {
+      if {[forces_zero $write_gate $write_parity $write_pin [expr {$value ^ $write_source_parity}] $write_inputs]
+          && [forces_zero $respond_gate $respond_parity $respond_pin [expr {$value ^ $respond_source_parity}] $respond_inputs]} {
+        lappend candidates [list $source $value [concat $write_chain $respond_chain]]
+      }
     }
   }
 }
-if {[llength $shared] != 1} {
-  utl::error FLW 962 "Expected one net shared by write_pulse's and respond_issue's logic, found [llength $shared]"
+if {[llength $candidates] != 1} {
+  utl::error FLW 962 "Expected one source shared by write_pulse's and respond_issue's logic that holds both at 0, found [llength $candidates]"
 }
-lassign [lindex $shared 0] write_pin respond_pin accept_n
-if {![kills_output $write_gate $write_pin $write_inputs] || ![kills_output $respond_gate $respond_pin $respond_inputs]} {
-  utl::error FLW 963 "[$accept_n getName] does not force write_pulse and respond_issue to 0"
+
+# The strobe's complement is 1 where the source holds both registers at 0
+lassign [lindex $candidates 0] source value chains
+set accept_n "NULL"
+foreach entry [concat [list [list $source 0]] $chains] {
+  lassign $entry net -
+  lassign [lindex [chain_of $net] end] root to_source
+  if {$root eq $source && $to_source == [expr {1 - $value}]} {
+    set accept_n $net
+    break
+  }
+}
+if {$accept_n eq "NULL"} {
+  utl::error FLW 963 "No net on the chains from [$source getName] is the accepted-packet strobe's complement"
 }
 puts "ECO: accepted-packet strobe is the complement of [$accept_n getName]"
 

@@ -108,6 +108,86 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spares shut in by wiring
+# A wire of another net on Metal1 or Metal2, or a via from them, over a spare's pin can leave the
+# router no way in without rerouting that net, which the change may not do. Such spares are not
+# taken. The spare's own tie nets don't count, since the change rewires them.
+set pin_boxes {}
+set region {}
+set own [dict create]
+dict for {master spares} $free {
+  foreach spare $spares {
+    foreach iterm [$spare getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set own [$spare getName] [$iterm getNet] 1
+      }
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend pin_boxes [list $spare [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$region eq ""} {
+        set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $region x0 y0 x1 y1
+        set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+  }
+}
+set shut {}
+if {$region ne ""} {
+  lassign $region region_x0 region_y0 region_x1 region_y1
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > 2} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {$x1 <= $region_x0 || $x0 >= $region_x1 || $y1 <= $region_y0 || $y0 >= $region_y1} {
+        continue
+      }
+      foreach entry $pin_boxes {
+        lassign $entry spare px0 py0 px1 py1
+        if {$x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1 && ![dict exists $own [$spare getName] $net]} {
+          dict set shut [$spare getName] [$net getName]
+        }
+      }
+    }
+  }
+}
+dict for {master spares} $free {
+  set open_spares {}
+  foreach spare $spares {
+    if {[dict exists $shut [$spare getName]]} {
+      puts "ECO: [$spare getName] not taken, [dict get $shut [$spare getName]] is wired over a pin"
+    } else {
+      lappend open_spares $spare
+    }
+  }
+  dict set free $master $open_spares
+}
+
 # Each delta cell, inputs first, to the nearest free spare of its kind from the middle of what it
 # connects to that has a place already
 proc net_points {net} {
