@@ -10,14 +10,12 @@ symmetric range as a metal-only change of A and of B. All four have the same
 outline, pins, macros and clock tree, so any one drops into the same place on
 the chip's floorplan.
 
-Figures on this page are those of release 1.2. They come from the sign-off
-run that recorded the figures of release 1.2's layout (commit cc2fb6e) for
-all four levels (run record "Recorded sign-off run of release 1.2"), those of
-release 1.1 from the recorded run of release 1.1, and those of release 1.0
-from the release run of release 1.0 (runs/release_1_0.rst). The hand-off
-packages and the new-user check below are those of release 1.2's release
-run (run record "Release 1.2 run"), which judged the same layouts and
-measured every recorded figure again, equal.
+Figures that come from the layout change with every layout, so this page
+does not copy them. Each level's hand-off package gives its clock arrivals
+and port delays at the slow, typical and fast corners (the SDC files) and its
+scan chains (``scan_chains.csv``). The Targets table of the README gives the
+delivered release's power, setup slack, hold and static IR drop for all four
+levels. The sections below say which file holds what.
 
 Changes against release 1.1
 ---------------------------
@@ -31,72 +29,33 @@ and the chip's pin routing stays. The pin table equals release 1.1's. A1 and
 B1 keep their base stepping's LEF, pins, outline, macros, clock tree and
 grid, and change only Metal1 to Metal5 and their vias.
 
-=======================================  ==========================  ==============================
-Figure                                   Release 1.1                 Release 1.2
-=======================================  ==========================  ==============================
-die, core, pins, macros                  as listed below             the same, pin table equal
-spare cells                              none                        1,824 in 96 groups, 21,192 um2
-SRAM input hold delay cells              none                        262
-``clk_core`` arrival at slow, A and B    2.209 and 2.224 ns          2.668 and 2.672 ns
-``clk_fab`` arrival at slow              0.767 ns                    0.894 ns
-sample input max delay at slow, A        5.109 ns                    5.568 ns
-power at typical, A and B                52.3 and 52.5 mW            56.3 and 56.4 mW
-power at typical, A1 and B1                                          56.3 and 56.4 mW
-of which the spare cells                                             0.59 mW
-mean current on each rail                about 44 mA                 about 47 mA
-static IR drop, VDD and VSS              0.80 and 1.91 mV            0.86 and 1.56 mV
-core scan chains, A and A1               1,334 or 1,335 flops        1,346 or 1,347 flops
-core scan chains, B and B1               1,336 or 1,337 flops        1,348 or 1,349 flops
-cells added by stepping B's ECO          269                         268
-``llr_ready`` setup at slow, A and B     +1.047 and +1.052 ns        +0.914 and +0.914 ns
-``llr_ready`` setup at slow, A1 and B1                               +0.197 and +0.196 ns
-=======================================  ==========================  ==============================
-
-In A1 and B1, ``llr_ready`` selects the output register's next word and the
-change's gates stand between that selection and the register, so the port
-keeps 0.72 ns less setup margin than in its base stepping. It still meets
-its budget at every corner, and the budget is unchanged.
-
 The block now holds 96 groups of spare cells (1,824 cells, 21,192 um2): 80
 on a 200 um grid and clusters of 8, 4 and 4 groups beside the output stage,
 the configuration unit and packet parser, and the demapper (the
 specification's section on spare cells). They are tied off, their outputs
 open, and their 96 flip-flops are clocked, reset and on the scan chains, so
-the core chains are 12 flops longer. The spares draw about 0.59 mW, almost all
-of it the flip-flops' clock pins, and the clock tree that now reaches them at
-the grid points grew by 224 buffers and 0.43 ns of insertion delay, which
-costs about 3.2 mW more. The chip's clock tree must be balanced to the new
-insertion delay, and every port delay in the plain SDC files changes with
-the arrival at its corner, while the budgets stay the same.
+each core chain is 12 flops longer. The clock tree that reaches the spare
+flip-flops at the grid points is larger and later than release 1.1's, and
+most of the power that the spares add is in their clock pins and that tree.
+The chip's clock tree must therefore be balanced to the new insertion
+delay, and every port delay in the plain SDC files changes with the arrival
+at its corner, while the budgets stay the same. Delay cells now stand in
+front of the SRAM inputs that have little hold margin.
 
 Masks of the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A1 changes these layers of stepping A's GDS, and B1 the same layers of
-stepping B's, from a layer-by-layer comparison of the two final GDS files of
-each pair (``make masks`` on a build of commit cc2fb6e whose final DEF files
-equal the recorded run's, tables in the run records ``masks_a1`` and
-``masks_b1``):
-
-=================  ========================  ========================
-Layer              A1 against A              B1 against B
-=================  ========================  ========================
-Metal1.drawing     0.0 um2, +21 shapes       0.0 um2, +21 shapes
-Metal2.drawing     124.7 um2, +175 shapes    124.7 um2, +175 shapes
-Via1.drawing       1.8 um2, +21 shapes       1.8 um2, +21 shapes
-Via2.drawing       5.6 um2, +92 shapes       5.6 um2, +92 shapes
-Metal3.drawing     201.2 um2, +215 shapes    201.2 um2, +215 shapes
-Via3.drawing       1.0 um2, +27 shapes       1.0 um2, +27 shapes
-Metal4.drawing     64.7 um2, +43 shapes      64.7 um2, +43 shapes
-=================  ========================  ========================
-
-The area is that of the two layouts' difference (XOR). Every other layer,
-the base layers below Metal1, Metal5, Via4, TopVia1, TopMetal1, every pin
-and text layer and the cell boundaries, is the same shape for shape. A chip
-that has taped out with stepping A or B therefore needs new Via1, Metal2,
-Via2, Metal3, Via3 and Metal4 masks for A1 or B1. Metal1 gains 21 shapes
-that lie inside existing Metal1 (the router's access patches at the spare
-pins), so its merged data is the same.
+``make masks`` compares the final GDS of A with A1's and of B with B1's,
+layer by layer, and writes each layer's shape counts and the area of the
+difference into the run records ``masks_a1`` and ``masks_b1``. In release
+1.2, A1 and B1 change Via1, Metal2, Via2, Metal3, Via3 and Metal4 of their
+base stepping's GDS. Every other layer, the base layers below Metal1, Metal5,
+Via4, TopVia1, TopMetal1, every pin and text layer and the cell boundaries,
+is the same shape for shape. Metal1 gains only shapes that lie inside
+existing Metal1 (the router's access patches at the spare pins), so its
+merged data is the same. A chip that has taped out with stepping A or B
+therefore needs new Via1, Metal2, Via2, Metal3, Via3 and Metal4 masks for A1
+or B1.
 
 Changes against release 1.0
 ---------------------------
@@ -117,17 +76,8 @@ west pins, y                             734.16 to 944.16 um         717.36 to 9
 east pins, y                             801.36 to 876.96 um         784.56 to 860.16 um
 north and south pins, x                  1,986.24 to 2,064.48 um     1,935.36 to 2,013.60 um
 fabric corridor, x                       1,980.4 to 2,080.4 um       1,929.5 to 2,029.5 um
-``clk_core`` arrival at slow, A and B    2.419 and 2.424 ns          2.209 and 2.224 ns
-``clk_fab`` arrival at slow              0.881 ns                    0.767 ns
-sample input max delay at slow, A        5.319 ns                    5.109 ns
 TopMetal1 straps, VDD and VSS            33 and 33                   33 and 32
-power at typical, A and B                83.2 and 83.4 mW            52.3 and 52.5 mW
-mean current on each rail                about 69 mA                 about 44 mA
-static IR drop, VDD and VSS              1.27 and 1.59 mV            0.80 and 1.91 mV
 LLR banks, x                             2,090.40 um                 2,039.52 um
-core scan chains, A                      1,323 or 1,324 flops        1,334 or 1,335 flops
-core scan chains, B                      1,325 or 1,326 flops        1,336 or 1,337 flops
-cells added by stepping B's ECO          276                         269
 =======================================  ==========================  ==========================
 
 The core keeps its lower left corner at (10.08, 11.34) um. Every signal pin
@@ -139,16 +89,13 @@ buffers lie 17.01 um lower, the covariance memory and the two north LLR banks
 34.02 um lower, the four LLR banks 50.88 um further west, and the weights
 memory stays where it was.
 
-The clock tree is new. ``clk_core`` now runs through 200 clock gates instead
-of five, and the tree reaches the registers about 0.21 ns earlier at slow for
-``clk_core`` and 0.11 ns earlier for ``clk_fab``. The chip's clock tree must
-therefore be balanced to the new insertion delay, and every port delay in the
-plain SDC files changes by the change of the arrival at its corner, while the
-budgets stay the same.
+The clock tree is new, and ``clk_core`` now runs through 200 clock gates
+instead of five. The chip's clock tree must therefore be balanced to the new
+insertion delay, and every port delay in the plain SDC files changes with the
+arrival at its corner, while the budgets stay the same.
 
 The last VDD strap (x = 2,441.78 um) has no VSS strap east of it inside the
-narrower core, so VSS has one pin fewer than VDD. The VSS drop rose although
-the block draws less, and it is still far below the specification's 3%.
+narrower core, so VSS has one pin fewer than VDD.
 
 Hand-off package
 ----------------
@@ -183,7 +130,7 @@ File                            Content and source
 ``pins.csv``                    pin order, one row a signal port
 ``floorplan/``                  outline, macros, placement regions and channels, keep-outs,
                                 supply pins, and a picture of the layout
-``scan_chains.csv``             the nine chains with their ports, clock and length
+``scan_chains.csv``             the nine chains with their ports, clock, length and inversion
 ``signoff/``                    sign-off report (``report.json``), and its verdict with the main
                                 figures and each check's result (``verdict.txt``)
 ``checks/``                     the project's own checks of that layout: scan shift, four-state,
@@ -202,16 +149,11 @@ the kit's cell Liberty, as the layout flow does.
 stepping and corner it starts a fresh timing session with only the kit's
 files and the package's LEF, Liberty and func SDC, instantiates the block in a
 wrapper top with every port on a top port, applies the SDC at the top and
-checks every port path against the budgets below. Any warning fails it. In
-release 1.2's release run it passed all twelve sessions (four levels, three
-corners) without a warning. The tightest port paths were ``llr_ready`` in
-setup (+0.914 ns at slow in A and B, +0.197 and +0.196 ns in A1 and B1) and
-the fabric inputs in hold (+0.110 ns at fast in all four). In release 1.1's
-release run it passed all six sessions of its two steppings; the tightest
-port paths were ``llr_ready`` in setup (+1.047 ns at slow in
-stepping A, +1.052 ns in stepping B) and ``fab_in_data`` in hold (+0.103 ns
-at fast in both), against +0.881 ns and +0.110 ns in release 1.0 (run
-records of release 1.1's release run and of the hand-off check).
+checks every port path against the budgets below. Any warning fails it. It
+prints the worst setup and hold slack of each port group at each level and
+corner, which is the margin left against each port budget. In release 1.2's
+release run it passed all twelve sessions (four levels, three corners)
+without a warning (run record "Release 1.2 run").
 
 ``make views`` and ``make views-b`` still write an early set of views from the
 flow's own extraction into ``build/views`` and ``build/stepping_b/views``. That
@@ -245,18 +187,19 @@ hold check, because it is released through the block's synchronizer.
 The port budgets of the specification count from the mean arrival of the
 clock at the block's registers. A plain SDC can only count from the clock
 edge at the pin, so each port delay in the files includes the mean arrival
-that sign-off measured at that corner. An input's max delay is its budget plus
-the arrival, an output's is its budget less the arrival, and the min delays
-are the arrival and its negative. For example, the sample inputs get
-2.9 + 2.209 = 5.109 ns at slow in stepping A.
+that sign-off measured at that corner, and the header of each file gives the
+arrivals of ``clk_core`` and ``clk_fab`` that it used. An input's max delay is
+its budget plus the arrival, an output's is its budget less the arrival, and
+the min delays are the arrival and its negative. For example, if the header
+of ``narok_irc_func_slow_1p08V_125C.sdc`` gives a ``clk_core`` arrival of L
+ns, the sample inputs get a max input delay of 2.9 + L ns and a min input
+delay of L ns, and ``smp_ready`` a max output delay of 2.9 - L ns.
 
-=============  ==============  ===========  ===========  ===========
-Clock          Stepping        Slow (ns)    Typical      Fast
-=============  ==============  ===========  ===========  ===========
-``clk_core``   A               2.209        1.422        0.973
-``clk_core``   B               2.224        1.435        0.982
-``clk_fab``    A and B         0.767        0.492        0.335
-=============  ==============  ===========  ===========  ===========
+The arrivals differ between corners, modes and levels, so each level's SDC
+files come from its own package: ``sdc/narok_irc_MODE_CORNER.sdc`` for the
+modes ``func`` and ``shift`` and the corners ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``, in ``narok_irc``,
+``narok_irc-b``, ``narok_irc-a1`` and ``narok_irc-b1``.
 
 =========================================  ===========  ==========  ========================
 Ports                                      Clock        Budget      Direction
@@ -278,11 +221,11 @@ Around the block
 ----------------
 
 The Liberty views carry the block's clock insertion delay in their arcs. The
-chip's clock tree should treat each clock pin as a sink with that delay
-(2.209 ns for ``clk_core`` at slow in stepping A, 2.224 ns in stepping B), so
-that the chip's registers next to the block see the edge together with the
-block's registers. The port budgets then hold for the chip's logic as the
-specification gives them.
+chip's clock tree should treat each clock pin as a sink with that delay (the
+arrival of that clock in the header of the package's SDC file for the
+corner), so that the chip's registers next to the block see the edge
+together with the block's registers. The port budgets then hold for the
+chip's logic as the specification gives them.
 
 Every input was timed as driven by an ``sg13g2_buf_4`` and each clock by an
 ``sg13g2_buf_8``, and every output with a 10 fF load. Each switching port has
@@ -292,9 +235,10 @@ correctly through the Liberty tables, but the budgets assume these.
 ``rst_core_n`` may be asserted at any time, without a clock, and must stay low
 for at least 3 ``clk_core`` cycles. Its release is synchronized inside, so
 ``smp_ready`` and ``llr_valid`` stay low until two ``clk_core`` edges after
-the release, and ``smp_ready`` is high in the third cycle. ``rst_fab_n`` must
-change only with ``clk_fab``, as from a ``clk_fab`` register, and stay low for
-at least one ``clk_fab`` edge. Each reset leaves the other clock domain alone, so the two
+the release. ``smp_ready`` rises at the third edge after the release, so the
+first beat can be taken at the fourth. ``rst_fab_n`` must change only with
+``clk_fab``, as from a ``clk_fab`` register, and stay low for at least one
+``clk_fab`` edge. Each reset leaves the other clock domain alone, so the two
 need no order.
 
 In functional operation ``scan_en`` and ``test_mode`` must be held low. For
@@ -349,19 +293,12 @@ The abstract obstructs every layer up to TopMetal1 over the whole outline, so
 TopMetal2 is the only layer on which the chip routes over the block.
 The chip's straps must keep the kit's TM2.bR spacing.
 
-=============================================  ==================  ==================
-Figure (typical corner, 1.20 V)                Stepping A          Stepping B
-=============================================  ==================  ==================
-power on the workload run                      52.3 mW             52.5 mW
-mean current on each rail                      about 44 mA         about 44 mA
-static IR drop, VDD                            0.07% (0.80 mV)     0.07% (0.80 mV)
-static IR drop, VSS                            0.16% (1.91 mV)     0.16% (1.91 mV)
-=============================================  ==================  ==================
-
-The drop was computed with ideal supplies on the TopMetal1 pins of each rail
-(33 for VDD, 32 for VSS), and the current is the power over the supply
-voltage. The specification's 3% per rail is shared between the block and the
-chip's grid, because the drops add.
+The Targets table of the README gives each level's power on the workload
+run at the typical corner (1.20 V) and the static IR drop of each rail. The
+mean current on each rail is that power over the supply voltage. Sign-off
+computes the drop with ideal supplies on the TopMetal1 pins of each rail (33
+for VDD, 32 for VSS). The specification's 3% per rail is shared between the
+block and the chip's grid, because the drops add.
 
 Floorplan
 ---------
@@ -381,43 +318,42 @@ fenced regions of about 62 um height holding the SRAM read registers.
 Scan chains
 -----------
 
-=======  ================  =================  ==========  ==========  ==========
-Chain    Input             Output             Clock       Flops, A    Flops, B
-=======  ================  =================  ==========  ==========  ==========
-0 to 7   ``scan_in[i]``    ``scan_out[i]``    clk_core    1,334 or    1,336 or
-                                                          1,335       1,337
-8        ``scan_in[8]``    ``scan_out[8]``    clk_fab     288         288
-=======  ================  =================  ==========  ==========  ==========
+=======  ================  =================  ==========
+Chain    Input             Output             Clock
+=======  ================  =================  ==========
+0 to 7   ``scan_in[i]``    ``scan_out[i]``    clk_core
+8        ``scan_in[8]``    ``scan_out[8]``    clk_fab
+=======  ================  =================  ==========
 
-Chains 2, 5 and 7 are the longer ones in both steppings, and no chain inverts.
-``scan_chains.csv`` gives each chain's length. While ``scan_en`` is high the
-SRAMs are deselected, and their BIST ports are tied off inside.
+Each level's ``scan_chains.csv`` gives every chain's length and whether it
+inverts. The eight core chains are within one flop of each other, and
+stepping B puts two more flops into each of them. While ``scan_en`` is high
+the SRAMs are deselected, and their BIST ports are tied off inside.
 
 Sign-off
 --------
 
-Both steppings ended ``SIGNOFF PASS`` under the release bars, with every
-figure equal to the record. The worst setup slack is +0.476 ns
-in stepping A and +0.472 ns in stepping B, both in the solver loop at slow in
-the func mode, and stepping B's diagonal load has +0.857 ns. The worst
-recovery is +3.878 ns and +3.864 ns, because the core reset is now a planned
-buffer tree, and the worst hold slack is +0.056 ns and +0.057 ns at fast. The
-project's own checks (scan shift, four-state and clock gate enable
-simulations, TopMetal2 and TM2.bR, clock-tree slew at every corner and mode,
-outline and pin edges, floorplan and scan) passed on both layouts, and their
-results are in ``checks/``.
+Each package holds its level's sign-off report and verdict in ``signoff/``
+(the worst setup and hold slack of each mode and corner, power and IR drop,
+and each check's result) and the logs of the project's own checks in
+``checks/`` (scan shift, four-state and clock gate enable simulations,
+TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and
+pin edges, floorplan and scan). The Targets table of the README sets the
+delivered release's figures of all four levels against their limits. In
+release 1.2 all four levels ended ``SIGNOFF PASS`` under the release bars,
+and every own check passed on all four layouts (run record "Release 1.2
+run").
 
 Stepping B
 ----------
 
-Stepping B's netlist, GDS, DEF, SPEF and Liberty differ from stepping A's:
-268 cells were added by the ECO and none moved, and it takes no spare cell.
-Its LEF, pin order, supply pins, outline and macros are stepping A's, and
-``make handoff`` stops if they are not. Its mean ``clk_core`` arrival is 1 to
-4 ps later than stepping A's (2.672 against 2.668 ns at slow) and its
-``clk_fab`` arrival the same to the picosecond, so its SDC files differ from
-stepping A's only in the ``clk_core`` numbers. Each core scan chain holds
-two more flops.
+Stepping B's netlist, GDS, DEF, SPEF and Liberty differ from stepping A's.
+The ECO adds cells, moves none and takes no spare cell (the README's Targets
+table gives the count against the limit of 300). Its LEF, pin order, supply
+pins, outline and macros are stepping A's, and ``make handoff`` stops if
+they are not. Its clock tree is stepping A's with the new flops on its
+leaves, so the arrivals that sign-off measures differ slightly, and stepping
+B's SDC files are taken from its own package.
 
 The register DIAG_LOAD at address 0x06 works only in stepping B. In stepping A
 a write to it is ignored and flagged as an error, and it reads as zero; in
@@ -430,17 +366,22 @@ Steppings A1 and B1
 
 A1 and B1 are the metal-only change of the LLR range on stepping A's and on
 stepping B's routed layout (Narok-IRC interface, Steppings A1 and B1). They
-use 21 spare cells of the output-stage cluster and reroute 72 nets; no cell
-is added, moved or resized. Their LEF lists the same 464 pins as their base
+use spare cells of the output-stage cluster and reroute only the change's
+nets, and no cell is added, moved or resized (the README's Targets table
+gives both counts). Their LEF lists the same 464 pins as their base
 stepping's and is otherwise equal to it, and their pin order, supply pins,
 outline, macros and clock tree are their base stepping's (``make handoff``
-compares the first four, sign-off's ``frozen`` check the clock tree). Their SDC files equal their base stepping's file for
-file, since the clock tree is unchanged. Their netlists, GDS, DEF, SPEF and
-Liberty differ, ``narok_irc.synth.v`` in their packages is the synthesis of
-the patched RTL, and the equivalence check proves the final netlist equal to
-the patched RTL. In A1's Liberty views against A's, the ``llr_ready`` setup arcs
-grow by up to 0.72 ns at slow and 0.26 ns at fast, the ``llr_data``
-clock-to-output arcs by at most 24 ps, and the other pins' arcs by less (a
-comparison of the release packages' views, pin by pin). No register changes, so
-software needs to know the stepping only to expect 0x81 where A and B send
-0x80 in an LLR byte.
+compares the first four, sign-off's ``frozen`` check the clock tree). Their
+SDC files equal their base stepping's file for file, since the clock tree is
+unchanged. Their netlists, GDS, DEF, SPEF and Liberty differ,
+``narok_irc.synth.v`` in their packages is the synthesis of the patched RTL,
+and the equivalence check proves the final netlist equal to the patched RTL.
+In A1 and B1, ``llr_ready`` selects the output register's next word and the
+change's gates stand between that selection and the register, so the
+``llr_ready`` setup arcs of their Liberty views are longer than their base
+stepping's, and the port keeps less setup margin. It still meets its
+unchanged budget at every corner. Other arcs can change a little with the
+rerouted nets, so a chip timed with A's or B's views must be timed again
+with A1's or B1's. No register changes, so software
+needs to know the stepping only to expect 0x81 where A and B send 0x80 in an
+LLR byte.

@@ -56,11 +56,15 @@ Tag bits    Field     Meaning
 ==========  ========  ====================================================
 
 A subframe is 1,008 RE beats, symbol by symbol and, within a symbol,
-subcarrier 0 to 71. The RB of an RE is its subcarrier divided by 12. The first
-beat carries ``first`` and the last carries ``last``. Pilot REs arrive with
-the reference symbol removed, so their value is the channel plus
-interference. Packet bytes may arrive between subframes or between the REs of
-a subframe, and are not RE positions.
+subcarrier 0 to 71. A subframe may also have fewer beats in the same order,
+down to one beat with both ``first`` and ``last``. It closes complete at its
+last beat, and positions are ranked over the data REs that came. The RB of
+an RE is its subcarrier divided by 12. The first beat carries ``first`` and
+the last carries ``last``. Pilot REs arrive with the reference symbol
+removed, so their value is the channel plus interference. Packet bytes may
+arrive between subframes or between the REs of a subframe, and are not RE
+positions. On packet beats the block reads only ``smp_data[7:0]`` and the
+tag's kind, first and last.
 
 Limits that the throughput target assumes: at most 720 data REs a subframe,
 and at most 24 pilots and 120 data REs in an RB. The block accepts up to 24
@@ -85,8 +89,8 @@ Subframe framing
 * Hold-off: the first RE of subframe n+1 waits in the two-entry input
   buffer until the combining lanes have read the last data RE of subframe n,
   the last complete subframe, because the RE buffer holds one subframe.
-  ``smp_ready`` is a register and falls once the input buffer is full, so up
-  to two beats are taken after the held one.
+  ``smp_ready`` is a register and falls once the input buffer is full, so at
+  most one beat is taken after the held one.
 
 Configuration packets
 ---------------------
@@ -127,10 +131,11 @@ bit 4                P (poll)
 * A packet with a bad frame check is dropped and counted in ``CRC_ERRORS``.
 * A packet of the wrong length for its format, an unnumbered packet, or a
   run of packet bytes that starts without ``first`` (counted once, and
-  discarded up to its ``last``) is dropped and counted in ``BAD_PACKETS``. A ``first`` byte while a packet
-  is open drops the open packet (counted) and starts a new one. Packets over
-  8 bytes are dropped at their ninth byte; the rest, up to ``last``, is
-  discarded.
+  discarded up to its ``last``) is dropped and counted in ``BAD_PACKETS``.
+  A ``first`` byte while a packet is open drops the open packet (counted in
+  ``BAD_PACKETS``) and starts a new one. Packets over 8 bytes are dropped at
+  their ninth byte and counted once in ``BAD_PACKETS``, and the rest, up to
+  ``last``, is discarded.
 * Checks are made at the ``last`` byte in this order: length and format, then
   frame check.
 * A write takes effect for every RE beat accepted after the packet's last
@@ -164,11 +169,12 @@ Addr     Name            Type  Reset    Fields
 0x0C     SUBFRAMES       RO    0x0000   subframes opened, wrapping
 =======  ==============  ====  =======  ===================================================
 
-Addresses 0x07 and 0x0D to 0xFF are not present: they read as zero, writes
-are ignored, and the response has the error flag. Writes to RO registers and
-to DIAG_LOAD in stepping A are ignored and flagged as errors. A read of
-DIAG_LOAD returns zero without the error flag in stepping A, and the register
-in stepping B (see Stepping B).
+A read returns each counter with every event of the beats accepted before
+the read packet. Addresses 0x07 and 0x0D to 0xFF are not present: they read
+as zero, writes are ignored, and the response has the error flag. Writes to
+RO registers and to DIAG_LOAD in stepping A are ignored and flagged as
+errors. A read of DIAG_LOAD returns zero without the error flag in stepping
+A, and the register in stepping B (see Stepping B).
 
 Descriptor
 ~~~~~~~~~~
@@ -220,7 +226,8 @@ Bits     Field
 14       first: the subframe started a group (zero for a dropped subframe)
 15       last: the subframe's repetition flag
 23:16    group identifier
-31:24    sequence number of the subframe (SUBFRAMES at its first RE)
+31:24    sequence number of the subframe (SUBFRAMES before its own first RE
+         is counted, so the first subframe after a reset is 0)
 =======  ==========================================================
 
 LLR groups and read-out
@@ -253,6 +260,10 @@ scrambling and redundancy version.
   read its last word. The lanes and, through the hold-off, the sample input
   wait meanwhile.
 
+A group may mix modes: a QPSK repetition adds zero to LLRs 2 and 3, a
+read-out sends the sums as stored, and an early close reports the mode of
+the group's latest subframe.
+
 Codeword position: a data RE's position is its rank among the subframe's
 data REs in arrival order (subcarrier first, then symbol).
 
@@ -282,11 +293,12 @@ Reset              Clears                               Minimum length
 
 ``rst_core_n`` is asserted asynchronously and released through a two-stage
 synchronizer, so ``smp_ready`` and ``llr_valid`` are low from the assertion
-until two ``clk_core`` edges after the release, and ``smp_ready`` is high in
-the third cycle. After a core reset the registers have their reset values, no
-subframe or group is open, the covariance average restarts, and the counters
-are zero. Each reset leaves the other domain untouched. In test mode the
-synchronizer is bypassed.
+until two ``clk_core`` edges after the release. ``smp_ready`` rises at the
+third edge after the release, so the first beat can be taken at the fourth.
+After a core reset the registers have their reset values, no subframe or
+group is open, the covariance average restarts, and the counters are zero.
+Each reset leaves the other domain untouched. In test mode the synchronizer
+is bypassed.
 
 Stepping B
 ----------

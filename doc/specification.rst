@@ -257,6 +257,12 @@ about 512 (with s = 0) saturates the seed and gives poor weights. Sample
 levels are set by the automatic gain control ahead of the FFT, and the
 covariance of noise at its usual level is well above that.
 
+With the wanted signal 20 dB over the noise on every antenna and one
+interferer, the LLR signs match those of a floating-point IRC on the same
+samples up to 18 dB of interference over the noise in QPSK, and up to 12 dB
+in 16QAM but for at most 11 bits in 46,080 (the run record "Interference
+sweep against a floating-point solver").
+
 Program
 ~~~~~~~
 
@@ -340,9 +346,15 @@ words in flight so that it sends one word a cycle.
 Groups, read-out and status words follow the interface document. The
 demapper processes events in order: an ``EVT_OPEN`` may start an early
 read-out at once, then the demapper waits for either the subframe's REs and
-end marker or an ``EVT_DROP``. After the end marker it emits the status
-word, after a read-out if the subframe is last. Read-out reads position 0 to
-hw-1 in order, one word a cycle while the output skid buffer has room.
+end marker or an ``EVT_DROP``. The LLR stage takes a subframe's REs, up to
+its end marker, from the cycle after the demapper takes its ``EVT_OPEN``
+(after an early read-out, from the cycle after that read-out's status word
+is taken). It takes none in a cycle where an ``EVT_DROP`` is at the head of
+the event queue, because a dropped subframe sends no RE, so an RE offered
+then belongs to the next subframe and waits for its ``EVT_OPEN``. After the
+end marker the demapper emits the status word, after a read-out if the
+subframe is last. Read-out reads position 0 to hw-1 in order, one word a
+cycle while the output skid buffer has room.
 
 Output
 ~~~~~~

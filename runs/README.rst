@@ -53,4 +53,6 @@ Record                       Subject
                              four levels
 ``release_1_2.rst``          the release run of release 1.2, four levels, with the
                              hand-off
+``interference.rst``         LLR signs of the reference model against a floating-point IRC
+                             over the interference-to-noise ratio
 ===========================  ==========================================================
