@@ -18,8 +18,9 @@ keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "a metal-only change on stepping B's routed database: spare cells of the output-stage cluster are connected and only the changed nets are routed, so base layers, pins, outline, clock tree and the grid stay as they are"
 
-# The change connects 72 nets: the 34 D nets of the output registers that it reads, 4 new D nets,
-# 17 nets between its cells and the 17 tie nets whose inputs it lifts. No other net may be rerouted.
+# The change connects the 34 D nets of the output registers that it reads, 4 new D nets, 17 nets
+# between its cells and the tie nets whose inputs it lifts, 14 with each byte's cells in one spare
+# group and 17 at most, so 72 nets at most. No other net may be rerouted.
 [[goal]]
 figure = "nets_rerouted"
 max = 72

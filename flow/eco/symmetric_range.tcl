@@ -109,9 +109,9 @@ foreach inst [$block getInsts] {
 }
 
 # Spares shut in by wiring
-# A wire of another net on Metal1 or Metal2, or a via from them, over a spare's pin can leave the
+# A wire of another net on Metal1 or Metal2, or a via from them, over a spare's output can leave the
 # router no way in without rerouting that net, which the change may not do. Such spares are not
-# taken. The spare's own tie nets don't count, since the change rewires them.
+# taken. Inputs need no check, because the tie net that reaches each one is rewired by the change.
 set pin_boxes {}
 set region {}
 set own [dict create]
@@ -121,7 +121,7 @@ dict for {master spares} $free {
       if {[$iterm getNet] ne "NULL"} {
         dict set own [$spare getName] [$iterm getNet] 1
       }
-      if {[$iterm getSigType] in {POWER GROUND}} {
+      if {![$iterm isOutputSignal]} {
         continue
       }
       set box [$iterm getBBox]
@@ -200,6 +200,164 @@ proc net_points {net} {
   return $points
 }
 
+# Groups for the change's chains
+# Cells joined by a net between two of them form a chain (one byte's detector and its gate), and a
+# chain is built inside one spare group, so that its weak gates drive short wires. Each chain takes
+# the group nearest the middle of the pins that it connects to outside, a group at most once, by
+# trying every assignment. A net that fans out to several cells, such as the word-kind term, joins
+# nothing, and its driver takes the nearest free spare.
+proc spare_group {spare} {
+  regexp {^(spare_out[0-9]+)_} [$spare getName] - group
+  return $group
+}
+
+array set net_ends {}
+for {set byte 0} {$byte < 4} {incr byte} {
+  set net_ends(low_next\[$byte\]) [list [centre [register_inst u_demap.u_skid.llr_data\[[expr {8 * $byte}]\]]]]
+}
+
+set net_cells [dict create]
+foreach cell $cells {
+  lassign $cell master name connections
+  foreach net [lsort -unique [dict values $connections]] {
+    if {![info exists port_net($net)] && ![info exists net_ends($net)]} {
+      dict lappend net_cells $net $name
+    }
+  }
+}
+array set chain_of {}
+foreach cell $cells {
+  set chain_of([lindex $cell 1]) [lindex $cell 1]
+}
+proc chain_root {name} {
+  global chain_of
+  while {$chain_of($name) ne $name} {
+    set name $chain_of($name)
+  }
+  return $name
+}
+dict for {net names} $net_cells {
+  if {[llength $names] == 2} {
+    set chain_of([chain_root [lindex $names 1]]) [chain_root [lindex $names 0]]
+  }
+}
+
+set chains [dict create]
+foreach cell $cells {
+  lassign $cell master name connections
+  dict lappend chains [chain_root $name] $cell
+}
+
+set group_free [dict create]
+set group_points [dict create]
+dict for {master spares} $free {
+  foreach spare $spares {
+    set group [spare_group $spare]
+    dict set group_free $group $master [expr {[dict exists $group_free $group $master] ? [dict get $group_free $group $master] + 1 : 1}]
+    dict lappend group_points $group [centre $spare]
+  }
+}
+
+proc middle {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / max(1, [llength $points])}] [expr {$y / max(1, [llength $points])}]]
+}
+
+set long_chains {}
+set chain_cost [dict create]
+dict for {root members} $chains {
+  if {[llength $members] < 2} {
+    continue
+  }
+  lappend long_chains $root
+  set needs [dict create]
+  set points {}
+  foreach cell $members {
+    lassign $cell master name connections
+    dict incr needs $master
+    foreach net [lsort -unique [dict values $connections]] {
+      if {[info exists port_net($net)]} {
+        set points [concat $points [net_points $port_net($net)]]
+      }
+      if {[info exists net_ends($net)]} {
+        set points [concat $points $net_ends($net)]
+      }
+    }
+  }
+  lassign [middle $points] x y
+  dict for {group counts} $group_free {
+    set fits 1
+    dict for {master count} $needs {
+      if {![dict exists $counts $master] || [dict get $counts $master] < $count} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      lassign [middle [dict get $group_points $group]] group_x group_y
+      dict set chain_cost $root $group [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    }
+  }
+  if {![dict exists $chain_cost $root]} {
+    utl::error FLW 989 "No spare group of the output-stage cluster holds the chain of [lindex $members 0 1]"
+  }
+}
+
+proc best_assignment {chains taken} {
+  global chain_cost
+  if {[llength $chains] == 0} {
+    return [list 0 {}]
+  }
+  set root [lindex $chains 0]
+  set best ""
+  dict for {group cost} [dict get $chain_cost $root] {
+    if {$group in $taken} {
+      continue
+    }
+    set rest [best_assignment [lrange $chains 1 end] [concat $taken [list $group]]]
+    if {[lindex $rest 0] eq "none"} {
+      continue
+    }
+    set total [expr {$cost + [lindex $rest 0]}]
+    if {$best eq "" || $total < [lindex $best 0]} {
+      set best [list $total [concat [list $root $group] [lindex $rest 1]]]
+    }
+  }
+  return [expr {$best eq "" ? [list none {}] : $best}]
+}
+
+lassign [best_assignment $long_chains {}] total assignment
+if {$total eq "none"} {
+  utl::error FLW 988 "The output-stage cluster has too few whole groups for the change's [llength $long_chains] chains"
+}
+array set cell_group {}
+foreach {root group} $assignment {
+  foreach cell [dict get $chains $root] {
+    set cell_group([lindex $cell 1]) $group
+  }
+  puts "ECO: chain of [llength [dict get $chains $root]] cells from [lindex [dict get $chains $root] 0 1] in $group"
+}
+
+# Free spares that a cell may take: those of its chain's group, if it has one
+proc candidates {name master} {
+  global free cell_group
+  set spares [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
+  if {![info exists cell_group($name)]} {
+    return $spares
+  }
+  set inside {}
+  foreach spare $spares {
+    if {[spare_group $spare] eq $cell_group($name)} {
+      lappend inside $spare
+    }
+  }
+  return $inside
+}
+
 set placed [dict create]
 set pending $cells
 set mapping {}
@@ -234,12 +392,12 @@ while {[llength $pending] > 0} {
     }
     set x [expr {$x / max(1, [llength $points])}]
     set y [expr {$y / max(1, [llength $points])}]
-    if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    if {[llength [candidates $name $master]] == 0} {
       utl::error FLW 993 "No free $master left in the output-stage cluster for $name"
     }
     set best ""
     set best_distance 0
-    foreach spare [dict get $free $master] {
+    foreach spare [candidates $name $master] {
       lassign [centre $spare] spare_x spare_y
       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -260,6 +418,60 @@ while {[llength $pending] > 0} {
     utl::error FLW 994 "The delta netlist has cells whose inputs nothing drives"
   }
   set pending $next
+}
+
+# Refinement
+# The first pass sees only where a cell's inputs come from. Each cell then moves, a few times over
+# and inside its chain's group, to the free spare of its kind nearest the middle of everything it
+# connects to, its loads and the output register that a new D net reaches included.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  for {set index 0} {$index < [llength $mapping]} {incr index} {
+    lassign [lindex $mapping $index] name master spare connections
+    set points {}
+    dict for {pin net} $connections {
+      if {[info exists port_net($net)]} {
+        set points [concat $points [net_points $port_net($net)]]
+      }
+      if {[info exists net_ends($net)]} {
+        set points [concat $points $net_ends($net)]
+      }
+      foreach other $mapping {
+        lassign $other other_name - other_spare other_connections
+        if {$other_name ne $name && $net in [dict values $other_connections]} {
+          lappend points [centre $other_spare]
+        }
+      }
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set x [expr {$x / max(1, [llength $points])}]
+    set y [expr {$y / max(1, [llength $points])}]
+    set best $spare
+    lassign [centre $spare] spare_x spare_y
+    set best_distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    foreach candidate [candidates $name $master] {
+      lassign [centre $candidate] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $spare} {
+      dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $best] [list $spare]]
+      lset mapping $index [list $name $master $best $connections]
+      incr moved
+    }
+  }
+  puts "ECO: refinement pass $pass moved $moved cells"
+  if {$moved == 0} {
+    break
+  }
 }
 
 # Connections: a spare's input leaves its tie for the change's net, its output drives a new net
