@@ -227,9 +227,10 @@ A1 and B1) were reviewed in the same way before the layout changed.
        3- and 4-input NAND, NOR and AND cells; the change is cut in at the
        output registers' D pins; A1 is built and signed off on the candidate
        stepping A before its base is released.
-     - The A1 ECO's mapping table (21 spares, 6.7 to 17.3 um from the output
-       registers), its sign-off run and the cluster cells left (the run
-       record of release 1.2's metal-only change).
+     - The A1 ECO's mapping table (21 spares, 7.6 to 24.3 um from the output
+       registers in release 1.3), its sign-off run and the cluster cells
+       left (the run records of release 1.2's metal-only change and of
+       release 1.3).
    * - R15
      - A new net of 200 to 300 um on one layer to a small gate input breaks
        the antenna ratio, and the usual repair adds a diode, an added cell
@@ -240,7 +241,7 @@ A1 and B1) were reviewed in the same way before the layout changed.
        cures antennas with metal only and stops on any antenna violation
        left, naming the net for a spare diode.
      - Sign-off's antenna check and frozen base layers on A1 and B1; the
-       routing stage's own antenna check (no violation on the 72 nets).
+       routing stage's own antenna check (no violation on the changed nets).
    * - R16
      - A dont_touch spare flip-flop stops the tree builder; an unclocked one
        would, once used, add a sink to a fixed tree, possibly over the leaf
@@ -267,7 +268,7 @@ A1 and B1) were reviewed in the same way before the layout changed.
        which the router leaves, routes the changed nets alone and splices
        only their wiring back; it stops if any held net's wiring differs.
        The clusters hold delay cells.
-     - Sign-off's ``nets_rerouted`` goal (at most 72, the nets that the
+     - Sign-off's ``nets_rerouted`` goal (at most 72, the most that the
        change connects) and frozen clock tree on A1 and B1, and their timing
        at every corner and mode; the slack into the output registers before
        and after (``make changed-paths``).

@@ -1270,19 +1270,29 @@ Layout ECO
 ``make eco-a1`` and ``make eco-b1`` run two steps on the base stepping's
 routed database:
 
-#. ``flow/eco/symmetric_range.tcl`` maps each cell of the module, inputs
-   first, onto the nearest unused spare of its kind in the output-stage
-   cluster (``spare_out*``), measured from the middle of the pins that it
-   connects to. A spare's inputs leave their tie cell for the change's nets,
-   its output drives a new net, and the D pins of ``llr_data[0]``,
-   ``[8]``, ``[16]`` and ``[24]`` move to the new nets. Every net whose pins
-   changed loses its wiring: the 34 D nets that the change reads, 4 new D
-   nets, 17 nets between its cells and the 17 tie nets whose inputs it
-   lifts, 72 in all. The script writes the mapping table and the cluster
-   cells that are left.
+#. ``flow/eco/symmetric_range.tcl`` first leaves out every unused spare of
+   the output-stage cluster (``spare_out*``) whose output lies under a
+   Metal1 or Metal2 wire, or a via from those layers, of another net,
+   because with every other net held the router could not reach it. Inputs
+   need no such check, since the tie net that reaches each one is rewired
+   by the change. Cells that share a net between the two of them form a
+   chain, one byte's NOR4, NOR2, inverter, NAND4 and NAND2, and each chain
+   is built inside one spare group so that its weak gates drive short
+   wires. Of every assignment of the four chains to different groups that
+   hold their cells, the one with the least distance from each group to the
+   pins that its chain connects to is taken. The word-kind NOR2 takes the
+   nearest unused spare, and each cell then moves within its group to the
+   spare nearest the middle of everything that it connects to. A spare's
+   inputs leave their tie cell for the change's nets, its output drives a
+   new net, and the D pins of ``llr_data[0]``, ``[8]``, ``[16]`` and
+   ``[24]`` move to the new nets. Every net whose pins changed loses its
+   wiring: the 34 D nets that the change reads, 4 new D nets, 17 nets
+   between its cells and the tie nets whose inputs it lifts (14 when each
+   chain has a group of its own, 17 at most), so 72 at most. The script
+   writes the mapping table and the cluster cells that are left.
 #. The routing stage reads the edited layout in a session of its own, turns
    the wiring of every other net into special wires, which the router does
-   not move, routes the 72 nets on Metal2 to Metal5 with the flow's routing
+   not move, routes the changed nets on Metal2 to Metal5 with the flow's routing
    settings, and splices only their wiring back into the edited layout.
    Antenna violations are cured with metal alone. A second session checks
    the result (no open, router DRC or antenna violation, no held net, cell,
@@ -1309,12 +1319,11 @@ Spares left for a next change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The change takes 4 NOR4, 4 NAND4, 5 NOR2, 4 NAND2 and 4 inverters of the
-output-stage cluster's eight groups, so a change of the same size still fits
-there: 4 NOR4, 4 NAND4, 8 each of NOR3, NAND3, AND3 and AND4, 11 NOR2,
-12 NAND2 and 12 inverters are left, with the delay cells, buffers, flip-flops
-and 32 diodes of the cluster untouched. On a trial build of this layout the
-outputs of four cluster spares (an AND4 in groups ``out2`` and ``out4``, an
-inverter in ``out3`` and an AND3 in ``out6``) lay under Metal2 wires of other
-nets, so the router could not reach them with every other net held. The routing stage
-names the blocking net when that happens. A next change should take other
-spares of those kinds, or reroute the named net as part of its change.
+output-stage cluster's eight groups. On release 1.3's stepping A and B,
+another net's wiring lies over the outputs of 21 cluster spares (2 NOR4, 1
+NAND4, 1 NOR3, 2 AND3, 2 AND4, 3 NAND2, 3 inverters, 3 XOR2, 3 buffers and
+1 OAI21), so a change can't take them. Of the rest, 2 NOR4, 3 NAND4, 7 NOR3,
+8 NAND3, 6 AND3, 6 AND4, 11 NOR2, 9 NAND2 and 9 inverters are left, with the
+delay cells, flip-flops and 32 diodes of the cluster untouched. A second
+change of the same size therefore no longer fits as four NOR4 detectors, and
+would build two of them from NOR3 and NOR2 cells or take grid spares.
