@@ -148,6 +148,7 @@ def main(arguments):
             faults.append(f"B1's copy has another {path.relative_to(options.a1)}")
     sys.path.insert(0, str((options.a1 / "model").resolve()))
     generator = importlib.import_module("gen_cases")
+    extra_cases = {build.__name__ for build in importlib.import_module("gen_extra_cases").CASES}
 
     pairs = []
     for case in cases:
@@ -156,6 +157,9 @@ def main(arguments):
                 ("B/B1", "b", options.base / "stepping_b" / case, b1_cases / case)):
             # Stepping B's folders read missing stimulus from stepping A's folder in the project, as the testbench does
             fallback = options.base / case if stepping == "b" else None
+            if stepping == "b" and case in extra_cases and not (base_folder / "out.hex").exists():
+                print(f"{label:6} {case:16} stepping A's case only")
+                continue
             if (base_folder / "out.hex").exists():
                 base = read_folder(base_folder, fallback)
             else:
