@@ -3,40 +3,40 @@ Written by scripts/gds_layers.py from ``stepping B (stepping_b/final/narok_irc.g
 ======  ===================  ============  ==============  ==============  ================  =======
 Layer   Name                 Shapes, base  Shapes, change  XOR area (um2)  Labels differing  Result
 ======  ===================  ============  ==============  ==============  ================  =======
-1/0     Activ.drawing        8497530       8497530         0.000000        0                 same
-5/0     GatPoly.drawing      6247081       6247081         0.000000        0                 same
-6/0     Cont.drawing         17358176      17358176        0.000000        0                 same
-8/0     Metal1.drawing       13273663      13273684        0.000000        0                 changed
-8/2     Metal1.pin           1954514       1954514         0.000000        0                 same
-8/25    Metal1.text          1367252       1367252         0.000000        0                 same
+1/0     Activ.drawing        8494739       8494739         0.000000        0                 same
+5/0     GatPoly.drawing      6246391       6246391         0.000000        0                 same
+6/0     Cont.drawing         17367838      17367838        0.000000        0                 same
+8/0     Metal1.drawing       13272291      13272312        0.000000        0                 changed
+8/2     Metal1.pin           1952255       1952255         0.000000        0                 same
+8/25    Metal1.text          1365434       1365434         0.000000        0                 same
 8/29    Metal1.res           630           630             0.000000        0                 same
-10/0    Metal2.drawing       6184195       6184370         124.675375      0                 changed
+10/0    Metal2.drawing       6181965       6182146         103.931425      0                 changed
 10/2    Metal2.pin           4767274       4767274         0.000000        0                 same
 10/25   Metal2.text          3064786       3064786         0.000000        0                 same
 10/29   Metal2.res           835884        835884          0.000000        0                 same
-14/0    pSD.drawing          2210619       2210619         0.000000        0                 same
+14/0    pSD.drawing          2208589       2208589         0.000000        0                 same
 16/0    DigiBnd.drawing      560050        560050          0.000000        0                 same
-19/0    Via1.drawing         5022437       5022458         1.816100        0                 changed
+19/0    Via1.drawing         5022533       5022554         1.945900        0                 changed
 25/0    SRAM.drawing         480816        480816          0.000000        0                 same
-29/0    Via2.drawing         2526860       2526952         5.644900        0                 changed
-30/0    Metal3.drawing       2635984       2636199         201.154300      0                 changed
+29/0    Via2.drawing         2527161       2527261         5.690500        0                 changed
+30/0    Metal3.drawing       2636703       2636953         266.289400      0                 changed
 30/2    Metal3.pin           2291806       2291806         0.000000        0                 same
 30/25   Metal3.text          1324462       1324462         0.000000        0                 same
 30/29   Metal3.res           429312        429312          0.000000        0                 same
-31/0    NWell.drawing        1531151       1531151         0.000000        0                 same
-49/0    Via3.drawing         1416873       1416900         0.974700        0                 changed
-50/0    Metal4.drawing       376039        376082          64.690000       0                 changed
+31/0    NWell.drawing        1530247       1530247         0.000000        0                 same
+49/0    Via3.drawing         1416862       1416908         1.660600        0                 changed
+50/0    Metal4.drawing       372374        372448          94.229800       0                 changed
 50/2    Metal4.pin           2176          2176            0.000000        0                 same
 50/25   Metal4.text          2176          2176            0.000000        0                 same
-63/0    TEXT.drawing         5108420       5108420         0.000000        0                 same
-66/0    Via4.drawing         263349        263349          0.000000        0                 same
-67/0    Metal5.drawing       97862         97862           0.000000        0                 same
-99/31   Recog.diode          464           464             0.000000        0                 same
+63/0    TEXT.drawing         5108432       5108432         0.000000        0                 same
+66/0    Via4.drawing         262464        262466          0.072200        0                 changed
+67/0    Metal5.drawing       97306         97309           0.634000        0                 changed
+99/31   Recog.diode          476           476             0.000000        0                 same
 125/0   TopVia1.drawing      23910         23910           0.000000        0                 same
 126/0   TopMetal1.drawing    12085         12085           0.000000        0                 same
 126/2   TopMetal1.pin        65            65              0.000000        0                 same
 126/25  TopMetal1.text       2             2               0.000000        0                 same
-189/4   prBoundary.boundary  530276        530276          0.000000        0                 same
+189/4   prBoundary.boundary  529316        529316          0.000000        0                 same
 ======  ===================  ============  ==============  ==============  ================  =======
 
 Layers allowed to differ: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4 (a layer named alone stands for all its purposes).
