@@ -165,8 +165,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $held] held nets"
 
-# Routing set-up of the flow
-set_routing_layers -signal Metal2-Metal5
+# Routing set-up of the flow, up to Metal4 only
+# Via4 and Metal5 then stay as in the base stepping, which saves a chip on that stepping two masks.
+set_routing_layers -signal Metal2-Metal4
 source [file join [file dirname [file normalize [info script]]] .. flow route.tcl]
 
 # Route
