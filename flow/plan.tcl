@@ -80,3 +80,6 @@ set plan(sram_hold_cell) sg13g2_dlygate4sd3_1
 
 # Buffer between the clk_core pin and the tree's root
 set plan(clock_entry_cell) sg13g2_buf_16
+
+# A gated tree's root farther than this from its clock gate, in um, moves next to the gate
+set plan(gate_root_reach) 100.0
