@@ -53,3 +53,14 @@ release-1.2a,1b75fae,signoff,0.388,0.00,,0.041,,0,1408566,release run of release
 release-1.2b,1b75fae,signoff,0.386,0.00,,0.041,,0,1411923,release run of release 1.2's stepping B: SIGNOFF PASS under the release bars (31 passed); 268 cells added, none moved; proved equal to the patched RTL (runs/release_1_2.rst)
 release-1.2a1,1b75fae,signoff,0.166,0.00,,0.041,,0,1408566,release run of A1: SIGNOFF PASS under the release bars (31 passed); 72 nets rerouted; own floorplan and spare checks pass with 21 spares in use; proved equal to the patched RTL; llr_ready setup +0.197 ns at slow in the new-user check (runs/release_1_2.rst)
 release-1.2b1,1b75fae,signoff,0.166,0.00,,0.041,,0,1411923,release run of B1: SIGNOFF PASS under the release bars (31 passed); 72 nets rerouted; own checks pass; proved equal to the patched RTL (runs/release_1_2.rst)
+relayout-1a,b3b0dcc~,signoff,0.495,0.00,,0.077,,,,layout with the demapper fix: sign-off slack, electrical and clocks pass on A and B; B's ECO needed the strobe search through inverters (runs/signoff_8.rst)
+relayout-1a1,b3b0dcc~,signoff,-0.080,,,0.077,,,,A1 with cluster spares under other nets' wiring left out cell by cell: llr_ready to llr_data[24] misses setup at slow (B1 -0.091 ns)
+relayout-2a1,174db8d~,signoff,-0.199,,,0.077,,,,A1 with a mapping pass that follows loads too: the chains spread further (B1 -0.202 ns)
+relayout-3a1,174db8d,signoff,0.191,,,0.077,,,,A1 with each byte's chain inside one spare group: setup met (B1 +0.189 ns)
+record-1.3-try1a,174db8d,signoff,0.495,0.00,,0.077,,0,,first attempt at release 1.3's recorded run (clean clone): SIGNOFF PASS for A (29 passed); own clock-slew check fails on an RE buffer gate's output (0.292 ns at slow); stopped during B
+gate-roots,166705e~,signoff,,,,-0.002,,,,gated tree roots moved next to their gates: A_DIN[31] of LLR bank 0 misses hold at fast on all four levels
+hold-recheck,66778cc~,signoff,0.584,0.00,,0.079,,,,SRAM hold pass run again after the last slew repair: slack, electrical and clocks pass on all four levels; own clock slew 0.204 ns at slow
+record-1.3a,66778cc,signoff,0.584,0.00,,0.079,,0,1414450,recorded run of release 1.3's stepping A in a clean clone (layout at 8 threads): SIGNOFF PASS (29 passed); 57.00 mW; 62751 synthesized cells; recovery +4.059 ns; own checks pass (runs/signoff_8.rst)
+record-1.3b,66778cc,signoff,0.582,0.00,,0.079,,0,1417799,recorded run of release 1.3's stepping B: SIGNOFF PASS (30 passed); 263 cells added, none moved; 57.14 mW; proved equal to the patched RTL (runs/signoff_8.rst)
+record-1.3a1,66778cc,signoff,0.200,0.00,,0.079,,0,1414450,recorded run of A1 (metal-only change on A): SIGNOFF PASS (30 passed); 21 spares used; 69 nets rerouted; no cell added or moved; 57.00 mW; proved equal to the patched RTL (runs/signoff_8.rst)
+record-1.3b1,66778cc,signoff,0.180,0.00,,0.079,,0,1417799,recorded run of B1 (metal-only change on B): SIGNOFF PASS (30 passed); 69 nets rerouted; 57.14 mW; proved equal to the patched RTL (runs/signoff_8.rst)
