@@ -17,6 +17,28 @@ scan chains (``scan_chains.csv``). The Targets table of the README gives the
 delivered release's power, setup slack, hold and static IR drop for all four
 levels. The sections below say which file holds what.
 
+Changes against release 1.2
+---------------------------
+
+Release 1.3 mends the demapper: a subframe that is dropped between two
+complete ones no longer takes the next subframe's first combined RE (the
+specification's Demapper section). Before the fix, a consumer that took LLR
+words at about half rate during a long read-out could see the next
+subframe's status count one short and its read-out end one word early, with
+the last flag on the word before. Nothing else of the function, the
+registers or the cycle timing at the ports changes, and the twelve cases of
+the testbench give the same words in the same cycles.
+
+The fix changes stepping A's RTL, so all four levels are laid out again from
+it. The outline, the pins and their order, the supply pins and the macros
+and their places come from release 1.2's floorplan scripts, unchanged, so
+the block still drops into the same place on the chip's floorplan. Every layer of every level's GDS is new,
+so a chip that has taped out with a release 1.2 level needs a full mask set
+for release 1.3. The clock tree is new as well, so the chip's tree must be
+balanced to the insertion delay in the new packages' SDC files. A1 and B1
+are again metal-only changes of the new A and B, and change only Via1 to
+Metal4 of them.
+
 Changes against release 1.1
 ---------------------------
 
@@ -47,8 +69,8 @@ Masks of the metal-only change
 
 ``make masks`` compares the final GDS of A with A1's and of B with B1's,
 layer by layer, and writes each layer's shape counts and the area of the
-difference into the run records ``masks_a1`` and ``masks_b1``. In release
-1.2, A1 and B1 change Via1, Metal2, Via2, Metal3, Via3 and Metal4 of their
+difference into the run records ``masks_a1`` and ``masks_b1``. In releases
+1.2 and 1.3, A1 and B1 change Via1, Metal2, Via2, Metal3, Via3 and Metal4 of their
 base stepping's GDS. Every other layer, the base layers below Metal1, Metal5,
 Via4, TopVia1, TopMetal1, every pin and text layer and the cell boundaries,
 is the same shape for shape. Metal1 gains only shapes that lie inside
@@ -340,9 +362,9 @@ and each check's result) and the logs of the project's own checks in
 TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and
 pin edges, floorplan and scan). The Targets table of the README sets the
 delivered release's figures of all four levels against their limits. In
-release 1.2 all four levels ended ``SIGNOFF PASS`` under the release bars,
-and every own check passed on all four layouts (run record "Release 1.2
-run").
+release 1.3's recorded run all four levels ended ``SIGNOFF PASS``, and every
+own check passed on all four layouts (run record "Recorded sign-off run of
+release 1.3").
 
 Stepping B
 ----------

@@ -53,6 +53,8 @@ Record                       Subject
                              four levels
 ``release_1_2.rst``          the release run of release 1.2, four levels, with the
                              hand-off
+``signoff_8.rst``            the new layout of release 1.3's four levels, its faults and
+                             fixes, and the sign-off run that recorded its figures
 ``interference.rst``         LLR signs of the reference model against a floating-point IRC
                              over the interference-to-noise ratio
 ===========================  ==========================================================

@@ -9,13 +9,15 @@ writes max-log LLRs accumulated over repetitions. It is one flat block in IHP
 SG13G2 with 14 SRAM macros, on a 140 MHz core clock, with the memory
 subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
-![Routed layout of release 1.2's stepping A, standard cells coloured by unit (legend on the right), SRAMs outlined, spare groups marked, fill left out](doc/layout.png)
+![Routed layout of release 1.3's stepping A, standard cells coloured by unit (legend on the right), SRAMs outlined, spare groups marked, fill left out](doc/layout.png)
 
-**Status: release 1.2 released under the release bars.** Its release run
-gave SIGNOFF PASS at all four levels with every own check passing, and its
-four hand-off packages passed the new-user check. The kit's extra DRC rules,
-which no release run of this size includes, pass on all four levels' GDS
-(runs/drc_extra.rst).
+**Status: release 1.3 recorded, its release run in progress.** Release 1.3
+mends the demapper and lays all four levels out again. Its recorded run gave
+SIGNOFF PASS at all four levels with every own check passing
+(runs/signoff_8.rst). The release run under the release bars, the hand-off
+and the new-user check of release 1.3 have not ended yet, and the kit's
+extra DRC rules have not been run on its GDS. Release 1.2 stays the last
+release that passed its release run (runs/release_1_2.rst).
 The release section below names the runs and the commits that they built.
 
 ## Releases
@@ -25,12 +27,119 @@ The release section below names the runs and the commits that they built.
 | 1.0 | e4e26ba | 755dcfa (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_0.rst |
 | 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_1.rst |
 | 1.2 | cc2fb6e; A1's and B1's routing stage from 0beefdb, to the same DEF | 1b75fae (adds the recorded figures and the mended own checks) | SIGNOFF PASS for `narok_irc`, `narok_irc-b`, `narok_irc-a1` and `narok_irc-b1` under the release bars | runs/release_1_2.rst, runs/signoff_7.rst |
+| 1.3 | 66778cc | 8ab5675 (adds the recorded figures); release run not ended | SIGNOFF PASS for all four levels in the recorded run | runs/signoff_8.rst |
 
 Each release builds from its own commit: a clean clone of the "layout built
 from" commit and `make all` give its layout, and the layout's inputs do not
-change up to the "judged at" commit. Release 1.2's layout is built with
-`make all THREADS=8`, since the layout repeats exactly only at a fixed
-thread count.
+change up to the "judged at" commit. The layouts of releases 1.2 and 1.3 are
+built with `make all THREADS=8`, since the layout repeats exactly only at a
+fixed thread count. Release 1.2's ECO scripts, which no longer fit release
+1.3's netlist, run at release 1.2's commits.
+
+## Release 1.3
+
+Release 1.3 mends the demapper. A subframe that was dropped between two
+complete ones could take the next subframe's first combined RE, because the
+demapper opened its LLR stage's input when it took the dropped subframe's
+open event and learnt of the drop a cycle later. The next subframe then
+counted one data RE fewer, and its read-out ended a word early with the
+last flag on the word before. The LLR stage's input now stays closed while a
+drop event heads the demapper's event queue (the specification's Demapper
+section). Input outside that case keeps every output word and cycle, and the
+twelve testbench cases are unchanged. The demapper's unit bench, the model's
+self-test and a top-level case outside the twelve sign-off runs,
+`drop_stall` (`make bench-extra`), each failed on the old RTL or model and
+pass on the new one. The interface, the specification and the integration
+notes were also corrected and completed in this release (the integration
+notes' section on changes against release 1.2).
+
+The fix changes stepping A's RTL, so the four levels were laid out again
+with release 1.2's floorplan: stepping A from its RTL, stepping B by its
+layout ECO on the new A, and A1 and B1 by the metal-only change on the new A
+and B. The new layout needed these changes to the flow and the ECO scripts,
+each found by a check that failed on it (runs/signoff_8.rst):
+
+- Stepping B's ECO finds the accepted-packet strobe through inverters as
+  well as buffers.
+- The metal-only change takes no spare whose output lies under another
+  net's wiring (21 of the output cluster's spares), builds each byte's chain
+  of five cells inside one spare group, and routes on Metal2 to Metal4 only.
+  A1 and B1 therefore still change only Via1 to Metal4 of their base
+  stepping (runs/masks_a1.rst, runs/masks_b1.rst).
+- A gated clock tree's root more than 100 um from its gate moves next to the
+  gate, so that an RE buffer's gate no longer drives 243 um of wire at
+  0.292 ns, over the clock-path limit of 0.25 ns.
+- The SRAM inputs' hold pass runs again after the last slew repair, which
+  had sped up the driver of an LLR bank's data pin to -0.002 ns of hold.
+
+A clean clone of commit 66778cc built the four levels (`make all
+THREADS=8`), and `make signoff THREADS=14 SIGNOFF_ARGS=--record` judged them
+(runs/signoff_8.rst):
+
+    SIGNOFF PASS narok_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS narok_irc-b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every goal passed: power at most 60 mW on every level (57.00 mW for A and
+A1, 57.14 mW for B and B1), 62,751 synthesized cells for stepping A at most
+68,000, the die of 4,055,584 um2, 2,476 accumulate cycles, stepping B's 263
+ECO cells (added, none moved) at most 300, and 69 rerouted nets on A1 and B1
+at most 72, with their base stepping's cells, places, base layers, pins,
+outline, clock tree, TopMetal1 and TopVia1 kept. Every own check passed on
+all four layouts: floorplan and scan, scan shift through all nine chains,
+four-state and clock gate enables on the RTL and the final netlists,
+TopMetal2, clock-tree slew at every corner and mode, targets, the spare
+comparison and the symmetric difference (27 case pairs). The equivalence
+check proved B's, A1's and B1's final netlists equal to their patched RTL,
+and `make signoff` exited 0.
+
+Against release 1.2, setup at slow improves from +0.388 to +0.584 ns on A
+and B, whose worst path is now a sample input into the input skid buffer
+(the solver loop reads +0.597 ns), and from +0.166 to
++0.200 and +0.180 ns on A1 and B1. Hold improves from +0.041 to +0.079 ns,
+with 271 delay cells in front of 467 SRAM input pins. Power rises from 56.25 to
+57.00 mW, insertion delay from 2.668 to 2.779 ns and skew from 0.240 to
+0.277 ns at slow.
+
+What stays open:
+
+- The spare flip-flops cost more than planned: the tree that reaches them at
+  the grid points has about 225 more buffers and about 3.3 mW more power,
+  besides their own 0.59 mW (release 1.2's figures). A later release could
+  keep them on leaves near other registers.
+- Another net's wiring lies over the outputs of 21 of the output cluster's
+  spares, so a next change can't take them, and a change of A1's size no
+  longer fits the cluster as four NOR4 detectors (the specification's
+  section on spares left for a next change).
+- The `drop_stall` case runs on stepping A's RTL only. Steppings B, A1 and
+  B1 share the demapper, but no bench runs that case on them.
+- The reference model reports an early-closed group with the mode of the
+  group's first subframe, where the RTL, the cycle model and the interface
+  give the latest subframe's. No case mixes modes in a group, so no test
+  sees the difference.
+- Sign-off's rtl check leaves 1,111 of 36,353 compare points on stepping A
+  to 20,000 random cycles, all bits of multiplier pipelines (the averager's
+  update multipliers, the lanes, the pilot unit and the demapper's scaling).
+  The equivalence step proves the final netlist equal to the RTL at every
+  output and macro pin, and each of those modules alone, but a
+  register-by-register proof gives no answer (runs/rtl_check_points.rst).
+- Mutants 99, 101 and 109 of release 1.1's draw survive, as in every level
+  since. They are argued unreachable from the block's inputs, with counts
+  over the twelve testbench runs, but not proved; 98 is proved equal
+  (runs/mutants.rst).
+- Sign-off times the cells with the flow platform's copy of the kit's
+  Liberty, while the flow and the hand-off views read the kit's own, which is
+  slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
+- Capture mode (``test_mode`` high, ``scan_en`` low) has no SDC, so the
+  new-user check of the hand-off reads the func mode only.
+- Entries 20 to 31 of the solver's register file are never written by the
+  program, so 384 flops and 12 gates never clock in any run. They stay
+  because the architecture fixes the register file at 32 entries, and
+  closed gates cost them almost no power.
+- The kit's extra DRC rules have not been run on release 1.3's GDS. They
+  take about four hours a level and passed on every earlier release's
+  layouts (runs/drc_extra.rst).
 
 ## Release 1.2
 
@@ -102,38 +211,6 @@ included) and about 3.3 mW more power. The
 96 spare flip-flops were planned at about 3.7 uW each of clock power, which
 the flip-flops alone meet; the tree's growth was not foreseen.
 
-What stays open:
-
-- The spare flip-flops cost more than planned: the tree that reaches them at
-  the grid points has 225 more buffers and about 3.3 mW more power, besides
-  their own 0.59 mW. A later release could keep them on leaves near other
-  registers.
-- On a trial build of this layout the outputs of four cluster spares lay
-  under Metal2 wires of other nets, so a change that needs them must reroute
-  that net too (the specification's section on spares left for a next
-  change).
-- The change's path into `llr_data[8]` keeps +0.166 ns at slow in sign-off
-  and +0.075 ns with the kit's Liberty, which the flow uses.
-- Sign-off's rtl check leaves 1,059 of 36,353 compare points on stepping A
-  to 20,000 random cycles, all bits of multiplier pipelines (the averager's
-  update multipliers, the lanes, the pilot unit and the demapper's scaling).
-  The equivalence step proves the final netlist equal to the RTL at every
-  output and macro pin, and each of those modules alone, but a
-  register-by-register proof gives no answer (runs/rtl_check_points.rst).
-- Mutants 99, 101 and 109 of release 1.1's draw survive, as in every level
-  of release 1.2. They are argued unreachable from the block's inputs, with
-  counts over the twelve testbench runs, but not proved; 98 is proved equal
-  (runs/mutants.rst).
-- Sign-off times the cells with the flow platform's copy of the kit's
-  Liberty, while the flow and the hand-off views read the kit's own, which is
-  slower on the solver loop by about 0.1 ns (runs/handoff_check.rst).
-- Capture mode (``test_mode`` high, ``scan_en`` low) has no SDC, so the
-  new-user check of the hand-off reads the func mode only.
-- Entries 20 to 31 of the solver's register file are never written by the
-  program, so 384 flops and 12 gates never clock in any run. They stay
-  because the architecture fixes the register file at 32 entries, and
-  closed gates cost them almost no power.
-
 ## Release 1.1
 
 Release 1.1 recovers power and area with register-bank clock gating. Every
@@ -192,37 +269,35 @@ steppings' released GDS, run to their end with no marker (runs/drc_extra.rst).
 
 ## Targets
 
-Figures come from the recorded run of release 1.2 (runs/signoff_7.rst)
-unless the row names another run. Release 1.1's figures for stepping A
+Figures come from the recorded run of release 1.3 (runs/signoff_8.rst)
+unless the row names another run. Release 1.2's figures for stepping A
 stand beside them.
 
-| Target (requirements section 6, release 1.1 goals, release 1.2 limits) | Limit | Stepping A | Stepping B | A1 | B1 | Release 1.1 A |
+| Target (requirements section 6, release 1.1 goals, release 1.2 limits) | Limit | Stepping A | Stepping B | A1 | B1 | Release 1.2 A |
 |---|---|---|---|---|---|---|
-| power, typical corner, workload run (release 1.1 goal) | <= 60 mW | 56.25 mW (spares 0.59 mW) | 56.40 mW | 56.26 mW | 56.40 mW | 52.34 mW |
-| synthesized cells (release 1.1 goal) | <= 68,000 | 62,678 | 63,065 | 62,789 | 62,758 | 62,678 |
+| power, typical corner, workload run (release 1.1 goal) | <= 60 mW | 57.00 mW | 57.14 mW | 57.00 mW | 57.14 mW | 56.25 mW |
+| synthesized cells (release 1.1 goal) | <= 68,000 | 62,751 | 62,857 | 62,716 | 63,004 | 62,678 |
 | outline, die area | 3:2 rectangle, <= 4,056,000 um2 | 2,466.45 x 1,644.30 um, 4,055,584 um2 | frozen | frozen | frozen | the same |
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.388 ns (solver loop) | +0.386 ns | +0.166 ns (the change, `llr_data[8]`) | +0.166 ns (the change) | +0.476 ns |
-| hold, all modes and corners | >= 0 ns | +0.041 ns (fast, RE buffer `A_BM`) | +0.041 ns | +0.041 ns | +0.041 ns | +0.056 ns |
-| recovery of the core reset, slow | >= 0 ns | +3.886 ns | +3.884 ns | +3.886 ns | +3.884 ns | +3.878 ns |
-| shift mode at 25 MHz, slow | >= 0 ns | +7.016 ns (recovery), +0.286 ns hold | +7.015 ns, +0.283 ns | +7.016 ns, +0.286 ns | +7.015 ns, +0.283 ns | +6.957 ns, +0.295 ns |
-| solver loop, final slack | >= 0 ns | +0.388 ns | +0.386 ns | +0.388 ns | +0.386 ns | +0.476 ns |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | >= 0 ns at 7.142 ns | +0.584 ns (`smp_valid` into the input skid) | +0.582 ns | +0.200 ns (the change, `llr_data[24]`) | +0.180 ns (the change) | +0.388 ns |
+| hold, all modes and corners | >= 0 ns | +0.079 ns (fast, a spare flop into the solver's scan input) | +0.079 ns | +0.079 ns | +0.079 ns | +0.041 ns |
+| recovery of the core reset, slow | >= 0 ns | +4.059 ns | +4.052 ns | +4.059 ns | +4.052 ns | +3.886 ns |
+| shift mode at 25 MHz, slow | >= 0 ns | +7.278 ns (recovery), +0.186 ns hold | +7.273 ns, +0.185 ns | +7.278 ns, +0.186 ns | +7.273 ns, +0.185 ns | +7.016 ns, +0.286 ns |
+| solver loop, final slack | >= 0 ns | +0.597 ns (scripts/solver_slack.tcl on sign-off's slow SPEF) | +0.595 ns | +0.597 ns | +0.595 ns | +0.388 ns |
 | port budgets (sample, LLR, pass-through) | as section 6 | met (sign-off `sdc`, `slack`) | met | met | met | met |
-| clock-path slew, every tree pin, every corner and mode | <= 0.25 ns (constraints) | 0.239 ns at slow (own check) | 0.235 ns | 0.239 ns | 0.235 ns | 0.225 ns |
-| clock-pin slew at the typical corner | <= 150 ps | 53.0 ps | 53.4 ps | 53.0 ps | 53.4 ps | 49.9 ps |
-| clk_core insertion delay and skew, slow | none | 2.668 ns, 0.240 ns | 2.672 ns, 0.240 ns | 2.668 ns, 0.240 ns | 2.672 ns, 0.240 ns | 2.209 ns, 0.240 ns |
+| clock-path slew, every tree pin, every corner and mode | <= 0.25 ns (constraints) | 0.204 ns at slow (own check) | 0.205 ns | 0.204 ns | 0.205 ns | 0.239 ns |
+| clock-pin slew at the typical corner | <= 150 ps | 51.8 ps | 51.8 ps | 51.8 ps | 51.8 ps | 53.0 ps |
+| clk_core insertion delay and skew, slow | none | 2.779 ns, 0.277 ns | 2.783 ns, 0.278 ns | 2.779 ns, 0.277 ns | 2.783 ns, 0.278 ns | 2.668 ns, 0.240 ns |
 | accumulate cycles, worst subframe | <= 2,800 | 2,476 (`+test=workload`) | 2,476 | 2,476 | 2,476 | 2,476 |
-| outputs against the reference model | cycle-identical | 12 of 12 runs | 12 of 12 | 12 of 12 (A1's cases) | 12 of 12 (B1's) | 12 of 12 |
+| outputs against the reference model | cycle-identical | 12 of 12 runs, and `drop_stall` | 12 of 12 | 12 of 12 (A1's cases) | 12 of 12 (B1's) | 12 of 12 |
 | starting utilization | 52% | 52.0% at placement start (floorplan check) | 52.0% | 52.0% | 52.0% | 52.0% |
 | pin edges, layers | samples west, LLRs east, fabric north to south; signals Metal1 to Metal5, no TopMetal2 | met (floorplan check, sign-off `routing`, TopMetal2 check) | met | met | met | met |
-| static IR drop | <= 3% per rail | 0.072% VDD, 0.130% VSS | 0.072%, 0.130% | 0.072%, 0.130% | 0.072%, 0.130% | 0.066%, 0.159% |
-| DRC, LVS | clean | clean, extra rules clean (runs/drc_extra.rst) | clean, extra rules clean | clean, extra rules clean | clean, extra rules clean | clean, extra rules clean |
-| ECO (requirements section 8) | <= 300 instances added or moved | | 268 added, none moved | | | 269 (B) |
-| metal-only change (release 1.2) | no cell added, moved or resized; base layers, pins, outline, clock tree, TopMetal1 and TopVia1 held; rerouted nets <= 72 | | | none added or moved, all held, 72 nets rerouted (sign-off `frozen`) | none added or moved, all held, 72 nets rerouted | |
-| spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells, 21,192 um2 (floorplan check) | unchanged | 21 in use | 21 in use | none |
+| static IR drop | <= 3% per rail | 0.073% VDD, 0.142% VSS | 0.073%, 0.142% | 0.073%, 0.142% | 0.073%, 0.142% | 0.072%, 0.130% |
+| DRC, LVS | clean | clean; extra rules not run | clean; extra rules not run | clean; extra rules not run | clean; extra rules not run | clean, extra rules clean (runs/drc_extra.rst) |
+| ECO (requirements section 8) | <= 300 instances added or moved | | 263 added, none moved | | | 268 (B) |
+| metal-only change (release 1.2) | no cell added, moved or resized; base layers, pins, outline, clock tree, TopMetal1 and TopVia1 held; rerouted nets <= 72 | | | none added or moved, all held, 69 nets rerouted (sign-off `frozen`) | none added or moved, all held, 69 nets rerouted | 72 (A1) |
+| spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells (floorplan check) | unchanged | 21 in use | 21 in use | the same |
 
-The block is flat, so sign-off timing is already flat timing. Release 1.2's
-release run measured every figure again under the release bars and found
-each equal to the record (runs/release_1_2.rst).
+The block is flat, so sign-off timing is already flat timing.
 
 The requirements estimated about 32,000 cells. The kit has no full adder or
 enable flip-flop, so the first synthesis counted 74,454 cells at LANES = 2,
@@ -242,8 +317,8 @@ placement and routing, simulation and equivalence use the tools that
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; stepping B's bench; A1's and B1's benches and their words against A's and B's; model self-test; unit benches; clock gate enables after reset on the RTL; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks with the spares; the spare comparison, and its failure on a moved spare |
-| `make bench`, `make unit` | the twelve testbench runs, compared cycle by cycle with the reference model's traces; the unit benches |
+| `bash .ci/run` | the test command (`make ci`): sign-off lock, design, bench, coverage and mutants; stepping B's bench; A1's and B1's benches and their words against A's and B's; model self-test; unit benches; the testbench on `drop_stall`; clock gate enables after reset on the RTL; flow through global placement; equivalence of the placed netlist; early sign-off; floorplan and scan checks with the spares; the spare comparison, and its failure on a moved spare |
+| `make bench`, `make bench-extra`, `make unit` | the twelve testbench runs, compared cycle by cycle with the reference model's traces; the same testbench on `drop_stall`, the case outside the sign-off runs; the unit benches |
 | `make synth`, `gplace`, `place`, `cts`, `route`, `gds` | the layout flow by stage; a stage reruns when its inputs' content changes |
 | `make views` | early views from the flow's own extraction in `build/views/`; the hand-off is `make handoff` |
 | `make eco`, `make views-b` | stepping B: the patched RTL's synthesis, the layout ECO on stepping A's routed database, its GDS and views in `build/stepping_b/` |
