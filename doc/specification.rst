@@ -1292,8 +1292,9 @@ routed database:
    writes the mapping table and the cluster cells that are left.
 #. The routing stage reads the edited layout in a session of its own, turns
    the wiring of every other net into special wires, which the router does
-   not move, routes the changed nets on Metal2 to Metal5 with the flow's routing
-   settings, and splices only their wiring back into the edited layout.
+   not move, routes the changed nets on Metal2 to Metal4 with the flow's routing
+   settings, so that Via4 and Metal5 stay as in the base stepping, and splices
+   only their wiring back into the edited layout.
    Antenna violations are cured with metal alone. A second session checks
    the result (no open, router DRC or antenna violation, no held net, cell,
    pin or grid shape changed) and writes the database, on which the flow's
