@@ -173,9 +173,9 @@ files and the package's LEF, Liberty and func SDC, instantiates the block in a
 wrapper top with every port on a top port, applies the SDC at the top and
 checks every port path against the budgets below. Any warning fails it. It
 prints the worst setup and hold slack of each port group at each level and
-corner, which is the margin left against each port budget. In release 1.2's
+corner, which is the margin left against each port budget. In release 1.3's
 release run it passed all twelve sessions (four levels, three corners)
-without a warning (run record "Release 1.2 run").
+without a warning (run record "Release 1.3 run").
 
 ``make views`` and ``make views-b`` still write an early set of views from the
 flow's own extraction into ``build/views`` and ``build/stepping_b/views``. That
@@ -362,9 +362,9 @@ and each check's result) and the logs of the project's own checks in
 TopMetal2 and TM2.bR, clock-tree slew at every corner and mode, outline and
 pin edges, floorplan and scan). The Targets table of the README sets the
 delivered release's figures of all four levels against their limits. In
-release 1.3's recorded run all four levels ended ``SIGNOFF PASS``, and every
-own check passed on all four layouts (run record "Recorded sign-off run of
-release 1.3").
+release 1.3 all four levels ended ``SIGNOFF PASS`` under the release bars,
+and every own check passed on all four layouts (run record "Release 1.3
+run").
 
 Stepping B
 ----------

@@ -55,6 +55,8 @@ Record                       Subject
                              hand-off
 ``signoff_8.rst``            the new layout of release 1.3's four levels, its faults and
                              fixes, and the sign-off run that recorded its figures
+``release_1_3.rst``          the release run of release 1.3, four levels, with the
+                             hand-off
 ``interference.rst``         LLR signs of the reference model against a floating-point IRC
                              over the interference-to-noise ratio
 ===========================  ==========================================================

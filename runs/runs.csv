@@ -64,3 +64,7 @@ record-1.3a,66778cc,signoff,0.584,0.00,,0.079,,0,1414450,recorded run of release
 record-1.3b,66778cc,signoff,0.582,0.00,,0.079,,0,1417799,recorded run of release 1.3's stepping B: SIGNOFF PASS (30 passed); 263 cells added, none moved; 57.14 mW; proved equal to the patched RTL (runs/signoff_8.rst)
 record-1.3a1,66778cc,signoff,0.200,0.00,,0.079,,0,1414450,recorded run of A1 (metal-only change on A): SIGNOFF PASS (30 passed); 21 spares used; 69 nets rerouted; no cell added or moved; 57.00 mW; proved equal to the patched RTL (runs/signoff_8.rst)
 record-1.3b1,66778cc,signoff,0.180,0.00,,0.079,,0,1417799,recorded run of B1 (metal-only change on B): SIGNOFF PASS (30 passed); 69 nets rerouted; 57.14 mW; proved equal to the patched RTL (runs/signoff_8.rst)
+release-1.3a,8ab5675,signoff,0.584,0.00,,0.079,,0,1414450,release run of release 1.3's stepping A (layout of 66778cc): SIGNOFF PASS under the release bars (30 passed); every figure equal to the record; own checks pass; hand-off and new-user check pass (runs/release_1_3.rst)
+release-1.3b,8ab5675,signoff,0.582,0.00,,0.079,,0,1417799,release run of release 1.3's stepping B: SIGNOFF PASS under the release bars (31 passed); 263 cells added, none moved; proved equal to the patched RTL (runs/release_1_3.rst)
+release-1.3a1,8ab5675,signoff,0.200,0.00,,0.079,,0,1414450,release run of A1: SIGNOFF PASS under the release bars (31 passed); 69 nets rerouted; own checks pass; proved equal to the patched RTL (runs/release_1_3.rst)
+release-1.3b1,8ab5675,signoff,0.180,0.00,,0.079,,0,1417799,release run of B1: SIGNOFF PASS under the release bars (31 passed); 69 nets rerouted; own checks pass; proved equal to the patched RTL (runs/release_1_3.rst)

@@ -11,13 +11,11 @@ subsystem's 144-bit fabric bus passing through on its own 100 MHz clock.
 
 ![Routed layout of release 1.3's stepping A, standard cells coloured by unit (legend on the right), SRAMs outlined, spare groups marked, fill left out](doc/layout.png)
 
-**Status: release 1.3 recorded, its release run in progress.** Release 1.3
-mends the demapper and lays all four levels out again. Its recorded run gave
-SIGNOFF PASS at all four levels with every own check passing
-(runs/signoff_8.rst). The release run under the release bars, the hand-off
-and the new-user check of release 1.3 have not ended yet, and the kit's
-extra DRC rules have not been run on its GDS. Release 1.2 stays the last
-release that passed its release run (runs/release_1_2.rst).
+**Status: release 1.3 released under the release bars.** Release 1.3 mends
+the demapper and lays all four levels out again. Its release run gave
+SIGNOFF PASS at all four levels with every own check passing, and its four
+hand-off packages passed the new-user check (runs/release_1_3.rst). The
+kit's extra DRC rules have not been run on its GDS.
 The release section below names the runs and the commits that they built.
 
 ## Releases
@@ -27,7 +25,7 @@ The release section below names the runs and the commits that they built.
 | 1.0 | e4e26ba | 755dcfa (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_0.rst |
 | 1.1 | f2b6af0 | 3774310 (adds the recorded figures) | SIGNOFF PASS for `narok_irc` and `narok_irc-b` under the release bars | runs/release_1_1.rst |
 | 1.2 | cc2fb6e; A1's and B1's routing stage from 0beefdb, to the same DEF | 1b75fae (adds the recorded figures and the mended own checks) | SIGNOFF PASS for `narok_irc`, `narok_irc-b`, `narok_irc-a1` and `narok_irc-b1` under the release bars | runs/release_1_2.rst, runs/signoff_7.rst |
-| 1.3 | 66778cc | 8ab5675 (adds the recorded figures); release run not ended | SIGNOFF PASS for all four levels in the recorded run | runs/signoff_8.rst |
+| 1.3 | 66778cc | 8ab5675 (adds the recorded figures) | SIGNOFF PASS for `narok_irc`, `narok_irc-b`, `narok_irc-a1` and `narok_irc-b1` under the release bars | runs/release_1_3.rst, runs/signoff_8.rst |
 
 Each release builds from its own commit: a clean clone of the "layout built
 from" commit and `make all` give its layout, and the layout's inputs do not
@@ -93,6 +91,18 @@ TopMetal2, clock-tree slew at every corner and mode, targets, the spare
 comparison and the symmetric difference (27 case pairs). The equivalence
 check proved B's, A1's and B1's final netlists equal to their patched RTL,
 and `make signoff` exited 0.
+
+The release run, in the same clone brought to commit 8ab5675, rebuilt
+nothing, and `make signoff THREADS=14 SIGNOFF_ARGS=--release`, `make
+handoff` and `make handoff-check` all exited 0 (runs/release_1_3.rst):
+
+    SIGNOFF PASS narok_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-a1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS narok_irc-b1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure that sign-off prints equals the recorded run's, and the
+new-user check read the four packages at every corner without a warning.
 
 Against release 1.2, setup at slow improves from +0.388 to +0.584 ns on A
 and B, whose worst path is now a sample input into the input skid buffer
@@ -297,7 +307,9 @@ stand beside them.
 | metal-only change (release 1.2) | no cell added, moved or resized; base layers, pins, outline, clock tree, TopMetal1 and TopVia1 held; rerouted nets <= 72 | | | none added or moved, all held, 69 nets rerouted (sign-off `frozen`) | none added or moved, all held, 69 nets rerouted | 72 (A1) |
 | spare cells | about 100 groups, clusters of 8, 4, 4 | 96 groups, 1,824 cells (floorplan check) | unchanged | 21 in use | 21 in use | the same |
 
-The block is flat, so sign-off timing is already flat timing.
+The block is flat, so sign-off timing is already flat timing. Release 1.3's
+release run measured every figure again under the release bars and found
+each equal to the record (runs/release_1_3.rst).
 
 The requirements estimated about 32,000 cells. The kit has no full adder or
 enable flip-flop, so the first synthesis counted 74,454 cells at LANES = 2,
